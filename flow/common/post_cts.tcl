@@ -1,6 +1,13 @@
 # After the clock tree
 
 set block [ord::get_db_block]
+
+# A level may move cells ahead of each legalization here by setting ::pre_legalize to a script.
+proc run_pre_legalize {} {
+    if {[info exists ::pre_legalize]} {
+        uplevel #0 $::pre_legalize
+    }
+}
 if {![info exists ::sram_clock_pins]} {
     set ::sram_clock_pins {}
 }
@@ -172,11 +179,13 @@ report_worst_slack -min
 # Legalizing after the hold buffers moves some registers away from their leaf buffers, so the clock nets
 # are repaired once more.
 repair_timing_helper
+run_pre_legalize
 detailed_placement
 repair_clock_nets
 if {[repair_clock_sink_slew $clock_slew_limit $clock_slew_group]} {
     repair_timing_helper
 }
+run_pre_legalize
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

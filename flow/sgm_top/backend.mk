@@ -19,10 +19,10 @@ export SETUP_SLACK_MARGIN = 5
 # Routing
 # The global router blocks the top routing layer over a block whose obstructions reach the layer below it, so
 # flow/sgm_top/global_route.tcl routes up to M8 with every M8 track taken away, and the detailed router gets
-# M7 as its top layer again. The global route still overflows where the partitions' pins meet the channels
-# (runs/top_route.rst), so it finishes congested after five extra passes, and in this first pass detailed
-# routing stops after twelve passes to reach every later check once.
+# M7 as its top layer again. The script repairs design and timing on the global route (TOP_GRT_REPAIR) as the
+# flow's own stage would, with the repair buffers moved into the channels before each legalization.
 export TOP_GRT_PASSES = 5
+export TOP_GRT_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 12
 export SKIP_REPORT_METRICS = 1
 

@@ -31,8 +31,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FACE_VIEWS)/sgm_face_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FACE_VIEWS)/sgm_face_fast.lib
 
 # Floorplan
+# The core ends a row inside the die at the south edge and at the last whole row at the north edge, so that
+# no rail of the first or last row reaches past the die (GRT-0041).
 export DIE_AREA = 0 0 500 712
-export CORE_AREA = 0 0 500 712
+export CORE_AREA = 0 0.27 500 711.72
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = flow/sgm_top/fastroute.tcl
 export MACRO_PLACEMENT_TCL = flow/sgm_top/macros.tcl
@@ -46,7 +48,7 @@ export POST_PDN_TCL = flow/sgm_top/regions.tcl
 export PLACE_DENSITY = 0.50
 export PRE_GLOBAL_PLACE_TCL = flow/sgm_top/wire_rc.tcl
 export PRE_RESIZE_TCL = flow/sgm_top/wire_rc.tcl
-export PRE_DETAIL_PLACE_TCL = flow/sgm_top/escape.tcl
+export PRE_DETAIL_PLACE_TCL = flow/sgm_top/pre_detail_place.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 50}
 
 # Clock tree, routing and finishing

@@ -6,10 +6,8 @@ load_design 4_cts.odb 4_cts.sdc
 # Route up to M8 with M8 emptied
 source flow/sgm_top/route_layers.tcl
 
-# Route globally and let the route finish congested
-# The overflow left where the partitions' pins meet the channels goes to the detailed router. The flow's own
-# stage repairs timing and power between incremental routes, which stop on any congestion (GRT-0116), so the
-# top's timing repair stays after the clock tree until the route is clean.
+# Route globally
+# The route may finish congested, so that the run reaches the detailed router, which reports what is left.
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congestion_iterations $::env(TOP_GRT_PASSES) \
     -verbose -allow_congestion
@@ -20,6 +18,39 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Repair on the global route
+# As in the flow's own stage: design repair, then timing repair, each followed by legalization and an
+# incremental route of the nets that moved. The cells that the repairs add are moved into the channels where
+# their connections turn before each legalization (flow/sgm_top/channel_snap.tcl). TOP_GRT_REPAIR = 0 skips
+# this, for a trial whose route is still congested.
+if {$::env(TOP_GRT_REPAIR)} {
+    source flow/sgm_top/channel_snap.tcl
+    if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+        set_dont_use $::env(DONT_USE_CELLS)
+    }
+    repair_design_helper
+    global_route -start_incremental
+    snap_to_channels "after design repair on the global route"
+    detailed_placement
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+    estimate_parasitics -global_routing
+    repair_timing_helper
+    global_route -start_incremental
+    snap_to_channels "after timing repair on the global route"
+    detailed_placement
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+    check_placement -verbose
+    report_channel_detours "after repair on the global route"
+
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
 
 # Hand the guides to the detailed router with M7 on top again
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -9,7 +9,12 @@ report_branches "after the balance"
 # The top's registers are balanced to the partitions within a few ps, and a buffer behind a leaf made its
 # sinks up to 80 ps late.
 set ::clock_slew_beside_leaf 1
+
+# Move repair and hold buffers into the channels where their connections turn before each legalization
+source flow/sgm_top/channel_snap.tcl
+set ::pre_legalize {snap_to_channels "after timing repair"}
 source flow/common/post_cts.tcl
+report_channel_detours "after the tree and timing repair"
 
 # Report the tree after timing repair
 report_branches "after timing repair"

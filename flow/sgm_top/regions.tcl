@@ -33,7 +33,7 @@ set row_y [list [list $row0_bottom $row0_top] [list $row1_bottom $row1_top] [lis
 
 # Fence sizes in um
 # The fences are exclusive, so each takes only part of its gap: a band along the middle of a channel, the
-# half of a side margin next to the partition and the north end of the spine. Repair buffers, which join no
+# half of a side margin next to the partition and the north margin about the spine. Repair buffers, which join no
 # group, and the port buffers find rows beside them.
 set seam_band 4.05
 set seam_density 0.4
@@ -227,10 +227,25 @@ foreach {channel pattern} {C01 u_reset_c01/* C12 u_reset_c12/*} {
         $pattern 0
 }
 
-# Frame control, the decoder's error registers and reset in the spine north
+# Frame control, the decoder's error registers and reset in the north margin about the spine
 # Only the registers of the lockstep and the decoder are fenced, so that their gates are placed where their
-# wires lead.
-set spine_north_box [list $west_right [expr {$die_height - $spine_length}] $east_left $die_height]
+# wires lead. The box lies in the north margin, between the seam fences there, and not in the spine beside
+# faces 0 and 1: from there the frame control's nets to the partitions' north-edge pins ran east-west over
+# the partitions at the driver's height (runs/top_route.rst).
+set north_west [expr {($west_right + $east_left) / 2.0 - $spine_length / 2.0}]
+set north_east [expr {($west_right + $east_left) / 2.0 + $spine_length / 2.0}]
+dict for {name box} $region_box {
+    if {![string match seam_north_* $name]} continue
+    lassign $box x0 - x1 -
+    if {$x1 <= $west_right} {
+        set north_west [expr {max($north_west, $x1 + 1.0)}]
+    } elseif {$x0 >= $east_left} {
+        set north_east [expr {min($north_east, $x0 - 1.0)}]
+    } else {
+        utl::error FLW 963 "Seam fence $name crosses the spine in the north margin, where the frame control stands."
+    }
+}
+set spine_north_box [list $north_west $row0_top $north_east $die_height]
 foreach pattern {u_lockstep/* u_config_decoder/error*} {
     fence spine_north $spine_north_box $pattern 1
 }
