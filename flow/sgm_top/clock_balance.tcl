@@ -20,21 +20,42 @@ set ::face_latency [expr {($::face_latency_min + $::face_latency_max) / 2.0}]
 utl::info FLW 976 [format "Partition latency from %s: %.1f to %.1f ps, balancing to %.1f ps." $view_file \
     $::face_latency_min $::face_latency_max $::face_latency]
 
+# Wire estimate
+# After the tree the balance runs on placement estimates. On the global route it runs again on the router's
+# wires (::clock_balance_estimate global_routing), with each round's new buffers routed incrementally: there
+# the partition pins' branches came out about 20 ps earlier than on the estimates, and the top's registers
+# 2 ps later, which the hold repair at that stage could only mend with a buffer on every port path.
+if {![info exists ::clock_balance_estimate]} {
+    set ::clock_balance_estimate placement
+}
+proc clock_estimate {} {
+    estimate_parasitics -$::clock_balance_estimate
+}
+set_propagated_clock [all_clocks]
+
 # Repeat the long clock wires before the balance
 # The shared post_cts.tcl repairs long clock wires after it, and each repeater there would make one branch 40 to
 # 90 ps late.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_clock_nets
+if {$::clock_balance_estimate eq "placement"} {
+    estimate_parasitics -placement
+    repair_clock_nets
+}
 
 # Find the taps and the partition pin buffers
 # Each branch of clock_trunk.tcl ends in one of them, and its delay buffers go in front of it. The partition
 # pins are balanced to the latest pin, and each register group's mean to that plus the partition's latency,
-# at the slow corner.
+# at the slow corner. clock_trunk.tcl marks each end with the property clock_branch_end, so that a later
+# session finds them.
 set ::clock_ends [dict create]
-foreach name $::clock_branch_ends {
-    dict set ::clock_ends $name [$block findInst $name]
+foreach inst [$block getInsts] {
+    if {[odb::dbBoolProperty_find $inst clock_branch_end] ne "NULL"} {
+        dict set ::clock_ends [$inst getName] $inst
+    }
 }
+if {![dict size $::clock_ends]} {
+    utl::error FLW 974 "No clock branch end is marked; the trunk of clock_trunk.tcl is missing."
+}
+clock_estimate
 
 # Find the branch end above a clock net
 proc branch_end {net} {
@@ -106,7 +127,11 @@ proc report_branches {title} {
 # Add delay buffers in front of a branch end, or take them out
 proc add_delay {end} {
     set block [ord::get_db_block]
+    # A later session counts on from the delay buffers of the earlier ones
     set index [incr ::clock_delay_index([$end getName])]
+    while {[$block findNet "[$end getName]_delay_$index"] ne "NULL" || [$block findInst "[$end getName]_delay_$index"] ne "NULL"} {
+        set index [incr ::clock_delay_index([$end getName])]
+    }
     set input [[$end findITerm A] getNet]
     set name "[$end getName]_delay_$index"
     set buffer [odb::dbInst_create $block $::clock_delay_master $name]
@@ -166,6 +191,9 @@ report_branches "before the balance"
 # another takes at the slow corner.
 set step 16.0
 for {set round 1} {$round <= 4} {incr round} {
+    if {$::clock_balance_estimate eq "global_routing"} {
+        global_route -start_incremental
+    }
     set changes [dict create]
     set changed 0
     dict for {end pins} [branch_pins] {
@@ -184,9 +212,17 @@ for {set round 1} {$round <= 4} {incr round} {
             incr changed
         }
     }
-    if {!$changed} break
+    if {!$changed} {
+        if {$::clock_balance_estimate eq "global_routing"} {
+            global_route -end_incremental -allow_congestion
+        }
+        break
+    }
     detailed_placement
-    estimate_parasitics -placement
+    if {$::clock_balance_estimate eq "global_routing"} {
+        global_route -end_incremental -allow_congestion
+    }
+    clock_estimate
 
     # Measure the step from the branches that changed most
     set sum 0.0

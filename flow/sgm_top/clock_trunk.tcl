@@ -252,6 +252,7 @@ foreach pin $face_pins {
     $pin disconnect
     $pin connect $pin_net
     lappend branch_ends $name
+    odb::dbBoolProperty_create [$block findInst $name] clock_branch_end 1
 }
 
 # Branch to each register group
@@ -281,6 +282,7 @@ dict for {group sinks} $group_sinks {
         $iterm connect $tap
     }
     lappend branch_ends [$tap getName]
+    odb::dbBoolProperty_create [$block findInst [$tap getName]] clock_branch_end 1
     lappend tap_nets [$tap getName]
     utl::info FLW 971 [format "Clock group %-12s %5d registers, tap at (%.1f, %.1f), fed from %s" $group $count \
         {*}$centre $source]

@@ -19,6 +19,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Balance the clock branches again on the router's wires
+set ::clock_balance_estimate global_routing
+source flow/sgm_top/clock_balance.tcl
+report_branches "after the balance on the global route"
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
 # Repair on the global route
 # As in the flow's own stage: design repair, then timing repair, each followed by legalization and an
 # incremental route of the nets that moved. The cells that the repairs add are moved into the channels where
