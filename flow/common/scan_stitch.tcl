@@ -211,9 +211,19 @@ for {set k 0} {$k < $chain_count} {incr k} {
         }
         incr lockup_count
     }
+    # At the top the buffer stands at the port, so that the wire from the last flop, which may stand a few
+    # hundred um away, is an inner net that design repair buffers: the repair left the 250 um net to the port
+    # unbuffered, at 1.4 ns of slew on the platform's wire estimate (runs/top_route.rst).
     set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$k"]
     [$out_buffer findITerm A] connect $previous
     [$out_buffer findITerm Y] connect [lindex $tails $k]
+    if {$last_face ne "NULL"} {
+        set port_box [[$block findBTerm "scan_out\[$k\]"] getBBox]
+        set die_box [$block getDieArea]
+        set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+        set y [expr {max([$die_box yMin], min([$die_box yMax] - [[$out_buffer getMaster] getHeight],
+            ([$port_box yMin] + [$port_box yMax]) / 2))}]
+    }
     $out_buffer setLocation $x $y
     $out_buffer setPlacementStatus PLACED
     utl::info FLW 944 [format "chain %d: %d flops, from %s to %s" $k [llength $order] \

@@ -16,6 +16,13 @@ set ::pre_legalize {snap_to_channels "after timing repair"}
 source flow/common/post_cts.tcl
 report_channel_detours "after the tree and timing repair"
 
+# Estimate the wires again for the reports
+# The channel moves before the last legalization leave the estimates of the moved cells' wires stale, and the
+# shared script's last report then read -310 ps where a fresh estimate of the same database read +32.7 ps.
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
 # Report the tree after timing repair
 report_branches "after timing repair"
 report_clock_skew -setup
