@@ -157,3 +157,18 @@ It wrote the figures to ``runs/signoff.csv``, which later runs are compared with
 An ECO stage on the routed database was written and tried on a scratch copy of this database (4 threads). Its extraction read setup +10.6 ps and hold +5.7 ps, the same as sign-off. A forced round with 12 ps margins resized or added 68 cells and dropped the wires of 75 nets, but the detailed route that followed counted 558,260 violations at 30% of its first pass. The cause was not found. It was stopped and is not part of the flow, which this database did not need.
 
 ``make scan-shift-face`` on this final netlist first failed its structure check: 13 scan flops were reported without ``scan_en`` on SE. Their SE net is reached from ``scan_en`` through 64 buffers in series (``load_slew`` buffers that design repair builds with the 20% slew margin), and the script gave up after 64 levels. It now follows buffers until it reaches the port or a net that it has seen. The run then passed: 8 chains of 626 or 627 flops, all 5,011 scan flops and 29 clock gates on ``scan_en``, every shifted bit correct (45 s in Icarus). Note that the depth of the ``scan_en`` tree, about 1 ns, is within the shift period and is timed by sign-off in mode ``shift``.
+
+Trial: east-edge pins level with the east neighbour's west-edge pins (not adopted)
+-----------------------------------------------------------------------------------
+
+The top's global route showed every wire that crosses the spine between a west partition's east edge and its east neighbour's west edge jogging about 52 um north-south in the spine: the west edge runs ``pix_valid``, ``pix_data``, ``thru_in`` from the north, the east edge ``dep_valid``, ``dep_data``, ``thru_out``, and ``thru_out`` feeds the neighbour's ``pix_*`` while ``dep_*`` feeds its ``thru_in``. The trial placed the east edge as ``thru_out[64]``, ``thru_out[63:0]``, ``dep_data[63:0]``, ``dep_valid``, so that each of these 130 wires is level across the spine, and rebuilt the partition from the floorplan at 8 threads on a separate work tree (the synthesized netlist of 8490987 reused; tree-stage scripts of 96a3038's parents). The route finished clean, and the views gave a partition tree of 250.7 to 446.2 ps (204.1 to 364.0 ps before). ``signoff run`` on it failed two checks::
+
+   FAIL  slack        33 of 36 items passed
+         fail setup/func/SS: -0.00566 ns, u_control/phase_hot[0]$_SDFF_PP0_/QN to u_select/total[108]$_SDFF_PP0_/D; 1 of 11330 endpoints miss
+         fail hold/func/FF: -0.005738 ns, u_row_ur/path_cost[155]$_DFF_P_/QN to u_row_ur/u_ram_hi/u_ram/wd_in[27]; 17 of 11330 endpoints miss
+   FAIL  clocks       5 of 10 items passed
+         fail port_skew/func/SS/clk: 0.072826 ns (at most 0.05555), u_left/u_exit/exit_valid$_SDFF_PP0_/CLK
+         fail slew/func/TT: 60.557 ps (at most 60), u_row_up/previous[125]$_DFF_P_/CLK
+   SIGNOFF FAIL sgm_face (not signed off): 25 passed; failed: slack, clocks
+
+A further partition iteration did not fit this session, so the pin order of the signed-off partition stays, and the top keeps the spine jogs (listed as a weakness in signoff/pending under channel_load). The trial's change is the one line of ``flow/sgm_face/pins.tcl`` described above; it needs its own closure run before it can be taken.

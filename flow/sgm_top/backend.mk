@@ -23,7 +23,7 @@ export SETUP_SLACK_MARGIN = 5
 # flow's own stage would, with the repair buffers moved into the channels before each legalization.
 export TOP_GRT_PASSES = 5
 export TOP_GRT_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 12
+export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_REPORT_METRICS = 1
 
 # Finishing

@@ -205,7 +205,9 @@ for {set round 1} {$round <= 4} {incr round} {
         for {set added 0} {$added < $count} {incr added} {
             add_delay $inst
         }
-        for {set removed 0} {$removed < -$count} {incr removed} {
+        # On the global route delay buffers are only added: a net destroyed there stays among the estimator's
+        # invalid nets, and the repair that follows stops on it (EST-0104).
+        for {set removed 0} {$removed < -$count && $::clock_balance_estimate eq "placement"} {incr removed} {
             if {![remove_delay $inst]} break
         }
         if {$count != 0} {

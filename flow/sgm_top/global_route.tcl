@@ -23,6 +23,7 @@ report_tns
 set ::clock_balance_estimate global_routing
 source flow/sgm_top/clock_balance.tcl
 report_branches "after the balance on the global route"
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -37,7 +38,10 @@ if {$::env(TOP_GRT_REPAIR)} {
     if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
         set_dont_use $::env(DONT_USE_CELLS)
     }
-    repair_design_helper
+    # A repair that stops leaves the route as it is, with a warning that the run record has to carry.
+    if {[catch {repair_design_helper} message]} {
+        utl::warn FLW 990 "Design repair on the global route stopped: $message"
+    }
     global_route -start_incremental
     snap_to_channels "after design repair on the global route"
     detailed_placement
@@ -45,7 +49,9 @@ if {$::env(TOP_GRT_REPAIR)} {
         -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
     estimate_parasitics -global_routing
-    repair_timing_helper
+    if {[catch {repair_timing_helper} message]} {
+        utl::warn FLW 991 "Timing repair on the global route stopped: $message"
+    }
     global_route -start_incremental
     snap_to_channels "after timing repair on the global route"
     detailed_placement
