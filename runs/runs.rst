@@ -136,3 +136,13 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 3,097 after the third detailed pass
      - 9,406 cells synthesized, 3,379 hold buffers
      - top_route.rst
+   * - sgm_top, cells in the channels, balance and repair on the global route
+     - tree at 96a3038, global route and detailed route at 9dfc7e1, finishing with the commit that records it
+     - GDS; detailed route ended at its 20-pass limit
+     - -0.39 at global route after repair; flat timing +12.3 (SS), +238.2 (FF)
+     - -0.39 at global route
+     - +6.23 at global route after repair; flat timing -73.0 (SS), -108.1 (FF), 765 and 797 endpoints
+     - 2,037
+     - 42
+     - 3,379 hold buffers after the tree, 732 on the global route
+     - top_route.rst

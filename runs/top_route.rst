@@ -88,3 +88,70 @@ The flow's global-route stage with 30 extra passes had not finished after 45 min
 Of the overflow in the router's congestion report, 88% is horizontal inside the partitions, where no horizontal track exists: rows 560 to 700 um over faces 0 and 1, x 120 to 380 um, on the nets of ``u_seam_0e_1w``, ``u_seam_3s_0n`` and the decoder's ``face_control``, which cross between the columns. Those nets belong in the north margin and C01, so the next step is to find why the router leaves them over the partitions (the channels' capacity at those columns, or the gcell rows that straddle the partitions' north edges). The hold figure is on global-route parasitics before any repair at this stage.
 
 Detailed routing (twelve passes at most, 6 threads) went from 13,694 violations at 80% of its first pass to 3,657, 3,414 and 3,097 after the following passes, at about 6 minutes a pass. It had not finished when this record was written, so the top still has no routed database, no GDS and no sign-off run, and flat timing, the top's scan shift simulation and the four-state simulation of the final netlists have not run.
+
+Fourth pass: cells in the channels, the balance on the global route
+-------------------------------------------------------------------
+
+Cause of the third pass's overflow. The router's congestion report of the third pass named 1,070 nets, and the worst ones (about 210 gcells of overflow each, a whole partition width) were the decoder's broadcasts (``cfg_data``, ``cfg_addr``, ``frame_start``, ``rst_n``) and the repeaters of the seam buses. Their drivers stood in the spine beside the partition rows: the placement repair had put each buffer on its Steiner tree, over a partition, and ``escape.tcl`` had then moved it to the nearest partition edge, which for most of them was the spine. From there the tree ran east-west at the buffer's height, over the partition, although a route through the channel above or below existed (a buffer at (253.7, 650.8) um driving ``cfg_data[6]`` of faces 1, 3 and 5 at x = 378 um, for example). The frame control's own drivers (``u_control``) stood in the spine fence beside faces 0 and 1 with the same effect. The detailed router then followed those guides and made shorts with the partitions' M6 obstructions (2,029 of the 2,673 violations of its tenth pass were shorts, 1,866 on M6, 2,191 of them over the partitions).
+
+Fixes (commits 7c96ef0, 2d6ef41, 96a3038):
+
+* ``flow/sgm_top/channel_snap.tcl`` measures each connection by the shortest route that turns east-west only in a channel and moves each unfenced, unfixed cell over a partition, or beside a partition row with a connection leaving that gap, to the channel position (at its own x or at a connection's x, in the channel above or below) where that measure is shortest. It runs before every legalization: detailed placement (in place of the nearest-edge escape), the tree stage's timing repair, and the repairs on the global route.
+* The frame control's fence moves from the spine beside faces 0 and 1 into the north margin about the spine.
+* The core starts one row above the die's south edge, so no rail lies outside the die (the router's GRT-0041 warnings are gone).
+* The scan-out buffers stand at their ports: design repair had left the 250 um net from ``scan_out_buffer_6`` to its port unbuffered (1.4 ns of slew, -120.9 ps in mode ``func`` on the platform's wire estimate).
+* The clock branches are balanced again on the global route's wires, before the repair there: on the router's wires the partition pins came out about 20 ps earlier than on the placement estimate and the side-margin port registers about 30 ps later.
+* The global-route script repairs design and timing, as the flow's own stage does.
+
+Measured on the same clock-tree database of the third pass (4 threads, cells moved by the new script and legalized): total overflow 13,096 before and 8,204 after, with half-perimeter wirelength 873k to 780k um. The remaining overflow there was the frame control's nets, which the north-margin fence then removed. From the floorplan with all the fixes (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third pass (a55c281, global route of 95709ab)
+     - fourth pass (tree at 96a3038, global route at 9dfc7e1)
+   * - connections leaving a gap beside a partition row
+     - not measured
+     - 1,955 after global placement, 282 after the tree stage, 289 after the repair on the global route
+   * - setup after the tree
+     - -52.8 ps (the stage's own report)
+     - +32.7 ps (fresh estimate of the stage's database; the stage's own last report read stale wires)
+   * - hold after the tree, buffers
+     - +5.9 ps, 3,379 buffers
+     - +4.3 ps, 3,379 buffers
+   * - global route, total overflow
+     - 13,096 (M6 9,213, M4 2,202)
+     - 2,037 (M6 1,251, M5 578, M7 185, M4 23)
+   * - global route, wirelength
+     - 941k um
+     - 824k um
+   * - partition clock pins and register groups on the router's wires
+     - not measured
+     - 521.3-535.8 ps and 804.2-854.5 ps before the balance, 567.8-572.2 ps and 846.2-861.5 ps after (targets 570.5 and 854.5 ps)
+   * - timing on the global route
+     - setup +29.5 ps, hold -46.5 ps, no repair
+     - setup -159.0 ps and hold -17.8 ps before the repair; -0.39 ps and +6.23 ps after it (244 design-repair and 732 hold buffers)
+
+The remaining global-route overflow lies, by a count of the guides against each gcell's tracks, on M6 in C01 where it crosses the spine, and on M5 and M7 in the spine beside the partition rows, where the 130 wires between each west partition's east edge and its neighbour's west edge jog about 52 um north-south (the trial with level pins in runs/face_route.rst was not taken).
+
+Detailed routing (8 threads, at most 20 passes) went from 8,391 violations after the first pass to 1,449, 768, 310 and 269, then down slowly to 89 after the 19th and 42 at the end of the 20th (about 100 minutes in all). ``make top-final``'s finishing stages then wrote ``6_final.odb``, the netlist, the SPEF and the GDS, with two fixes found on the way: the GDS merge needs the partition's GDS (``ADDITIONAL_GDS``), and the final netlist declared 265 instances with the names of the nets that they drive (the trunk's and the balance's buffers), which no simulator accepts; ``flow/sgm_top/unique_names.tcl`` renames them before the final netlist is written. The 42 violations left::
+
+   24  Short  M6  dep_data wires against a partition's east edge (obstruction and VSS), in the spine and at x = 494.9 um
+   17  Short  M4  in_data and in_ready port wires against VDD at x = 0.44 to 0.54 um, the west edge
+    1  Metal Spacing  M4
+
+The first class is the spine jog: the router runs the jogging wires on M6 hard against the partition's edge. The second is the top's west-edge port pins, whose M4 tracks meet the pads of the supply via stacks at the die edge; the partition's pin script steps its pins clear of such shapes, the top's does not yet.
+
+``runs/sgm_top_route.png`` is the picture that the flow's final report drew of this database; the white crosses are these violations.
+
+Flat timing of the block (``make flat-timing`` on the final netlists and SPEFs of both levels, each partition copy by ``-path``, 395 s)::
+
+   FAIL slow/func: setup 12.3 ps (0 violating), hold -73.0 ps (TNS -34309.8 ps, 765 violating), clock spread 238.2 ps (means 91.6 ps)
+   FAIL slow/shift: setup 406.5 ps, hold -73.0 ps (765 violating)
+   FAIL fast/func: setup 238.2 ps, hold -108.1 ps (TNS -56611.2 ps, 797 violating), clock spread 196.5 ps (means 70.8 ps)
+   FAIL fast/shift: setup 656.5 ps, hold -108.1 ps (797 violating)
+
+The hold misses are the top's port registers into the partitions' input registers: at the fast corner ``g_row[2].u_extra_in/stage[64]`` is clocked at 452.6 ps and ``u_face4/u_input/beat_arrival`` at 678.8 ps, 52 ps after the partition's mean of 626.4 ps, while the data takes 124 ps, most of it in the partition's own input buffering. The top's own run, on the partition's timing views, read +6.2 ps of hold on the same paths after its repair on the global route, so the views' hold checks at the input pins do not carry the lateness of the partition's input registers. Setup meets at both corners in both modes. This is the decisive miss of the top: the port registers must be clocked later, or the paths repaired against flat timing, and the views' input checks must be read against the flat figures.
+
+``signoff run signoff/sgm_top.toml`` on this database (``build/signoff/sgm_top``) had reported these checks when this record was written: lock, size, design, bench, coverage, exceptions and sdc pass; antenna, placement, equiv, parasitics, grid, rtl, corners, macros, gatesim and power pass every item and fail only on their pending rows, which are now removed; constrained fails in both modes on 48 unconstrained endpoints, the scan links between partitions and the SI pins after a partition's chain. The run's remaining checks (slack, clocks, routing, drc, lvs, ir and the rest), the scan shift simulation and the four-state simulation of the final netlists were still running.

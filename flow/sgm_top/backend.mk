@@ -27,4 +27,8 @@ export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_REPORT_METRICS = 1
 
 # Finishing
+# No instance may share a name with a net in the final netlist.
+export PRE_FINAL_REPORT_TCL = flow/sgm_top/unique_names.tcl
+# The partition's own GDS fills its cells in the top's GDS; the fakerams have no layout.
+export ADDITIONAL_GDS = build/sgm_face/$(REV)/results/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram.*

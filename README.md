@@ -4,7 +4,9 @@ Onshore-SGM is the omnidirectional semi-global stereo matcher of a robot depth c
 
 ![Routed sgm_face partition](runs/sgm_face_route.png)
 
-The design is **not signed off**. The partition `sgm_face` is signed off: its routed database and GDS pass the whole sign-off command (`SIGNOFF PASS`, commit 8490987). The top level `sgm_top` is placed and has its own clock trunk, but its routing has not finished. See Status below.
+![Routed sgm_top, 42 detailed-route violations marked](runs/sgm_top_route.png)
+
+The design is **not signed off**. The partition `sgm_face` is signed off: its routed database and GDS pass the whole sign-off command (`SIGNOFF PASS`, commit 8490987). The top level `sgm_top` is routed to a GDS with 42 detailed-route violations left, and flat timing of the whole block misses hold by up to 108 ps at the partitions' inputs. See Status below.
 
 ## Targets and measured results
 
@@ -13,7 +15,7 @@ Every figure names the commit and the run that produced it. Figures before the c
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
 | core clock, partition | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV | routed: setup +10.6 ps (SS), hold +5.7 ps (FF), every mode and corner | `signoff run --record` (full), runs/face_route.rst, 8490987 | met, signed off |
-| core clock, top | same | after its own trunk: setup -52.8 ps, hold +5.9 ps (placement estimates); not routed | `make top-final` to the clock tree, runs/top_route.rst, a55c281 | open |
+| core clock, top | same | on the partition views after repair on the global route: setup -0.39 ps, hold +6.23 ps; flat timing of the routed block (both levels' SPEF): setup +12.3 ps (SS) and +238.2 ps (FF), hold -73.0 ps (SS) and -108.1 ps (FF) at 765 to 797 partition inputs | `flow/sgm_top/global_route.tcl` and `make flat-timing`, 9dfc7e1 and the finishing of this commit, runs/top_route.rst | open: hold at the partition inputs |
 | scan shift clock | 100 MHz, exclusive | partition routed: setup and hold pass at every corner in mode `shift` | `signoff run --record` (full), 8490987 | met for the partition |
 | uncertainty | setup 33 ps, hold 8 ps | in every SDC; `sdc` passes at the partition | `signoff run`, 8490987 | met |
 | throughput | one full-size cube frame in 291.3 us (262,128 + L cycles) | 262,161 cycles, 291.26 us | bench `test=workload`, `signoff --only bench`, 20d0b53 | met on RTL |
@@ -23,7 +25,7 @@ Every figure names the commit and the run that produced it. Figures before the c
 | SRAMs | 12 per partition, 72 in all | 12 per partition | netlist | met |
 | partition utilization | 40% at RTL freeze, at most 56% after the outline change | 39.7% of the routed partition (cells, taps and SRAMs over the core) | `scripts/check_floorplan.tcl`, 8490987 | met |
 | channels | at most 10 um | north margin 9.724 um, C01 and C12 9.996 um, south margin 9.984 um, spine 9.696 um, side margins 5.184 and 5.120 um | top floorplan, a55c281 | met |
-| channel load | about 80% of the adjusted tracks | 64% to 80% at the worst column in the placement trial; the flow's global route after the tree still overflows (13,096) | `make top-congestion` trial and `flow/sgm_top/global_route.tcl`, a55c281, 95709ab, runs/top_route.rst | open |
+| channel load | about 80% of the adjusted tracks, no global-route overflow | global route after the tree overflows 2,037 (13,096 before the channel moves), on M6 where C01 crosses the spine and on M5 and M7 in the spine | `flow/sgm_top/global_route.tcl`, 9dfc7e1, runs/top_route.rst | open |
 | SLVT share | at most 32% of cells | 20.6% of the routed partition (8,852 of 42,988 cells) | `scripts/vt_share.tcl`, 8490987 | met for the partition; top not counted |
 | static IR drop | 3% per rail (2% partition, 1% top) | partition: `ir` passes at 2% | `signoff run`, 8490987 | partition met; top not measured |
 | layers | partitions M1-M6, top M1-M7 | partition routed on M1-M6, `routing` and `grid` pass | `signoff run`, 8490987 | met for the partition |
@@ -32,12 +34,14 @@ Every figure names the commit and the run that produced it. Figures before the c
 
 ## Status
 
-Closed: the specification, interface and design review (`doc/`), the reference model and its cases, the RTL of both levels, the testbench with twelve runs that all pass (a SIZE change between frames included), the function checks of the sign-off command at both levels (`lock`, `design`, `bench`, `coverage`, `mutants`), constraints by mode, the partition flow to GDS (scan stitched along the clock leaves, SRAMs on the register tree, no global-route overflow), the top's placement with timing met, and the project's own scripts: floorplan rules, SLVT share, the four-state reset simulation and the scan shift simulation. Flat timing of the whole block is written (`scripts/flat_timing.sh`) but has not run, because the top has no final netlist. `make test` passes in a fresh clone with an empty HOME (8 of 8 steps at 1b8e655).
+Closed: the specification, interface and design review (`doc/`), the reference model and its cases, the RTL of both levels, the testbench with twelve runs that all pass (a SIZE change between frames included), the function checks of the sign-off command at both levels (`lock`, `design`, `bench`, `coverage`, `mutants`), constraints by mode, the partition flow to GDS (scan stitched along the clock leaves, SRAMs on the register tree, no global-route overflow), the top's placement with timing met, and the project's own scripts: floorplan rules, SLVT share, the four-state reset simulation and the scan shift simulation. Flat timing of the whole block (`make flat-timing`) has run on the routed top and fails on hold (see below). `make test` passes in a fresh clone with an empty HOME (8 of 8 steps at 1b8e655).
 
 Open, each listed in `signoff/pending` with its figure:
 
 - The partition is signed off (8490987, runs/face_route.rst): setup +10.6 ps, hold +5.7 ps, 5,593 um2 of cells and 75.0 mW, with its figures in `runs/signoff.csv`. An ECO stage for the routed database was tried and withdrawn, because its reroute counted over 500,000 violations for a 68-cell change, for a cause not found (runs/face_route.rst).
-- The top has its own clock trunk, balanced to the partitions (register group means 812 to 828 ps against 818 ps, setup -52.8 ps and hold +5.9 ps after the tree, a55c281), and its partitions sit on the routing tracks, so pin access passes. Its global route still overflows (13,096, mostly horizontal wires over the top row of partitions), and detailed routing had not finished when this was written (3,097 violations after three passes), so the top has no routed database, GDS or sign-off run, and flat timing, the top's scan shift simulation, the four-state simulation of the final netlists and the top's drop (with the six partitions' power) have not run (runs/top_route.rst).
+- The top is routed to a GDS (flow at 9dfc7e1 with the finishing fixes of the commit that records it, runs/top_route.rst): its cells stand in the channels where their wires turn (`flow/sgm_top/channel_snap.tcl`), its clock branches are balanced again on the global route, and design and timing are repaired there. The global route still overflows (2,037), and detailed routing left 42 violations after 20 passes (24 shorts of the spine's jogging wires against the partitions' east edges, 17 of the west-edge port wires against supply via pads). Flat timing of the routed block meets setup at both corners but misses hold by up to 73 ps (SS) and 108 ps (FF) at 765 to 797 partition inputs, paths that the top's run on the partition views read at +6.2 ps; that gap between the views and flat timing is the top's decisive miss. `signoff run` of the routed top and the own simulations of its final netlists are recorded in runs/top_route.rst as far as they had run when this was written.
+- The signed-off partition's database comes from 8490987. Flow scripts that the partition shares have changed since (`flow/common/post_cts.tcl` gained a hook that the partition leaves unset, `flow/common/scan_stitch.tcl` places the scan-out buffer at the port only at the top); a rebuild of the partition on the current commit has not been run to show that it is unchanged.
+- A partition rebuilt with its east-edge pins level with its neighbour's west-edge pins, which would remove the spine jogs, failed sign-off (setup -5.7 ps, hold -5.7 ps, port skew 72.8 ps) and was not taken (runs/face_route.rst).
 - The top's scan chains end on its own flops after `u_face5`; the scan shift simulation of the top has only run on a trial stitch of a placed top.
 - Mutant survivors with an argument, not a proof, that no port changes: the up-left clock-gate reset term, two partition control bits, a selection clock-gate enable and three SRAM control bits (doc/verification.rst, Mutants that no run catches).
 - The outline change (revision `short`) is not started.
