@@ -154,4 +154,4 @@ Flat timing of the block (``make flat-timing`` on the final netlists and SPEFs o
 
 The hold misses are the top's port registers into the partitions' input registers: at the fast corner ``g_row[2].u_extra_in/stage[64]`` is clocked at 452.6 ps and ``u_face4/u_input/beat_arrival`` at 678.8 ps, 52 ps after the partition's mean of 626.4 ps, while the data takes 124 ps, most of it in the partition's own input buffering. The top's own run, on the partition's timing views, read +6.2 ps of hold on the same paths after its repair on the global route, so the views' hold checks at the input pins do not carry the lateness of the partition's input registers. Setup meets at both corners in both modes. This is the decisive miss of the top: the port registers must be clocked later, or the paths repaired against flat timing, and the views' input checks must be read against the flat figures.
 
-``signoff run signoff/sgm_top.toml`` on this database (``build/signoff/sgm_top``) had reported these checks when this record was written: lock, size, design, bench, coverage, exceptions and sdc pass; antenna, placement, equiv, parasitics, grid, rtl, corners, macros, gatesim and power pass every item and fail only on their pending rows, which are now removed; constrained fails in both modes on 48 unconstrained endpoints, the scan links between partitions and the SI pins after a partition's chain. The run's remaining checks (slack, clocks, routing, drc, lvs, ir and the rest), the scan shift simulation and the four-state simulation of the final netlists were still running.
+``signoff run signoff/sgm_top.toml`` on this database (``build/signoff/sgm_top``) had reported these checks when this record was written: lock, size, design, bench, coverage, exceptions, sdc and mutants pass; antenna, placement, equiv, parasitics, grid, rtl, corners, macros, gatesim and power pass every item and fail only on their pending rows, which are now removed; constrained fails in both modes on 48 unconstrained endpoints, the scan links between partitions and the SI pins after a partition's chain. The run's remaining checks (slack, clocks, routing, drc, lvs, ir and the rest), the scan shift simulation and the four-state simulation of the final netlists were still running.
