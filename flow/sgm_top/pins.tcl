@@ -34,6 +34,31 @@ proc face_box {face} {
     return [$inst getBBox]
 }
 
+# Rails of the rows along the side edges
+# Each M2 rail meets the first M5 strap within 1 um of the west edge with a via stack, whose M4 pad is 24 nm
+# tall. The grid is built after the pins, so the rails are taken from the rows' edges, and a side pin keeps its
+# M4 track 80 nm from every rail's centre line to leave room for its wire past the pads.
+set rail_clearance 0.08
+set rail_ys [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rail_ys [$box yMin] 1
+    dict set rail_ys [$box yMax] 1
+}
+set ::rail_ys [lsort -integer [dict keys $rail_ys]]
+set ::rail_clearance $rail_clearance
+
+proc clear_of_rails {y} {
+    set y_dbu [ord::microns_to_dbu $y]
+    set limit [ord::microns_to_dbu $::rail_clearance]
+    foreach rail $::rail_ys {
+        if {abs($y_dbu - $rail) < $limit} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Place a list of pins along a side edge, north to south, evenly over a window centred on a partition row
 proc place_side {pins edge_x row_box window floor} {
     set row_bottom [ord::dbu_to_microns [$row_box yMin]]
@@ -44,8 +69,14 @@ proc place_side {pins edge_x row_box window floor} {
     set pitch [expr {$window / ([llength $pins] - 1)}]
     set y $high
     set placed {}
+    set track_pitch [ord::dbu_to_microns [lindex [[[ord::get_db_block] findTrackGrid \
+        [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] 2]]
     foreach pin $pins {
         set track_y [on_track M4 y $y]
+        # Step the pin south, track by track, until it is clear of the rails' via pads
+        while {![clear_of_rails $track_y]} {
+            set track_y [expr {$track_y - $track_pitch}]
+        }
         place_pin -pin_name $pin -layer M4 -location [list $edge_x $track_y] -pin_size {0.4 0.024} -force_to_die_boundary
         lappend placed $track_y
         set y [expr {$y - $pitch}]

@@ -3,6 +3,8 @@
 # Every group of the top's registers is fenced into a margin, a channel or the spine beside the partition
 # pins that it serves. Rows stop at the partitions, so no cell can land on one. ORFS sources this file
 # inside a procedure, so the procedures below reach its variables by upvar.
+source flow/sgm_top/side_pin_check.tcl
+
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
