@@ -59,12 +59,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by the flow after synthesis; the RTL passes scan_in to scan_out through the partitions, which tie their scan_out low"
 
-[[allow]]
-what = "constant_output"
-names = ["out_data_*[5]", "out_data_*[6]", "out_data_*[7]", "out_data_*[21]", "out_data_*[22]", "out_data_*[23]", "out_data_*[37]", "out_data_*[38]", "out_data_*[39]", "out_data_*[53]", "out_data_*[54]", "out_data_*[55]"]
-reason = "bits 16k+5 to 16k+7 of a depth beat are zero by the beat format"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "each scan chain ends in a lockup latch, transparent while the clock is low, so that the next level can take its clock up to half a period early or late"
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.meta_n", "u_reset_sync.rst_sync_n", "g_face[*].u_port_reset.meta_n", "g_face[*].u_port_reset.rst_sync_n"]
+reason = "rst_n is asserted asynchronously and released through two-stage synchronizers, one for the top's own registers and one beside each face's port registers"

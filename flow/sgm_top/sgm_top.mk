@@ -20,7 +20,7 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/sgm_top/config.mk
 TOP_FACE_STAGES = 6_final 5_route 4_cts 3_place 3_5_place_dp 3_3_place_gp 2_floorplan
 FACE_DB ?= $(firstword $(foreach stage,$(TOP_FACE_STAGES),$(wildcard build/sgm_face/$(REV)/results/$(stage).odb)))
 
-.PHONY: top-abstract-face top-synth top-floorplan top-place top-congestion top-cts top-route top-final top-clean
+.PHONY: top-abstract-face top-synth top-floorplan top-place top-congestion top-cts top-route top-route-eco top-final top-clean
 
 # Partition views, one openroad session a corner
 top-abstract-face: $(TOP_VIEWS)/sgm_face_slow.lib $(TOP_VIEWS)/sgm_face_fast.lib $(TOP_VIEWS)/sgm_face_typical.lib
@@ -61,10 +61,17 @@ top-congestion: top-place
 top-cts: top-place
 	$(TOP_FLOW) SGM_STAGE=backend cts
 
-# The top's global route is its own script (flow/sgm_top/global_route.tcl); the detailed route is the flow's.
+# The top's global route is its own script (flow/sgm_top/global_route.tcl), and the detailed route is the
+# flow's. The route ECO (flow/sgm_top/route_eco.tcl) balances the clock branches and repairs hold on extracted
+# wires, routes the repaired nets again and places the fill, in place of the flow's fill step.
 top-route: top-cts
 	$(TOP_FLOW) SGM_STAGE=backend run RUN_SCRIPT=flow/sgm_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
-	$(TOP_FLOW) SGM_STAGE=backend do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW) SGM_STAGE=backend do-5_2_route
+	$(MAKE) --no-print-directory top-route-eco REV=$(REV)
+
+top-route-eco:
+	$(TOP_FLOW) SGM_STAGE=backend run RUN_SCRIPT=flow/sgm_top/route_eco.tcl RUN_LOG_NAME_STEM=5_3_route_eco
+	$(TOP_FLOW) SGM_STAGE=backend do-5_route do-5_route.sdc
 
 top-final: top-route
 	$(TOP_FLOW) SGM_STAGE=backend finish
