@@ -210,6 +210,17 @@ for {set k 0} {$k < $chain_count} {incr k} {
             $inst setPlacementStatus PLACED
         }
         incr lockup_count
+    } else {
+        # At the top the chain ends in a top flop with no reset, so the port takes the same AND with test_mode,
+        # which keeps scan_out low outside test mode as in the RTL. Without it the four-state run read scan_out
+        # unknown after a reset in two of the four pixel phases.
+        set out_gate [odb::dbInst_create $block $gate_master "scan_out_gate_$k"]
+        [$out_gate findITerm A] connect $previous
+        [$out_gate findITerm B] connect $test_mode
+        set previous [odb::dbNet_create $block "scan_out_gated_$k"]
+        [$out_gate findITerm Y] connect $previous
+        $out_gate setLocation $x $y
+        $out_gate setPlacementStatus PLACED
     }
     # At the top the buffer stands at the port, so that the wire from the last flop, which may stand a few
     # hundred um away, is an inner net that design repair buffers: the repair left the 250 um net to the port

@@ -25,6 +25,11 @@ foreach lib [concat [dict get $corner_libs $corner] $::env(FACE_MACRO_LIBS)] {
 set ::sgm_views 1
 read_sdc $::env(FACE_SDC)
 
+# Leave test_mode free
+# Each scan_out is the AND of a lockup latch and test_mode, so with test_mode held low the model gave scan_out no
+# arc at all, and the top's shift mode left the scan links between partitions unconstrained.
+unset_case_analysis [get_ports test_mode]
+
 # Place the pins of a partition that has not reached pin placement
 # Its flow places them after global placement, from the same constraints, so an earlier database has none.
 set unplaced 0
