@@ -1,5 +1,10 @@
-# Route ECO of the top
+# Route ECO of the top, analysis
 
+# This session finds the clock buffers' new flavours on extracted wires and writes them as commands, which
+# route_eco_apply.tcl carries out on a fresh copy of the routed database. Extraction orders each net's wires
+# and drops the detailed router's patches, so a database written after it had 14,941 M2 minimum-area
+# violations that the router's own had not.
+#
 # Hold is not repaired here. A repair on extracted wires of the previous routed top added 3,199 buffers for the
 # fast corner, and the detailed route of the 5,317 nets that they touched counted 74,051 violations a tenth
 # of the way through its first pass (runs/top_route.rst).
@@ -22,11 +27,22 @@ foreach corner $::env(CORNERS) {
 }
 
 # Balance the clock branches on the extracted wires
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 source flow/sgm_top/clock_vt_balance.tcl
 
-# Place the fill, as the flow's fill step does
-if {[env_var_exists_and_non_empty FILL_CELLS]} {
-    filler_placement $::env(FILL_CELLS)
+# Write the new flavours for the second session
+set swaps [open $::env(RESULTS_DIR)/5_3_clock_swaps.tcl w]
+puts $swaps "# Clock buffer flavours from flow/sgm_top/route_eco.tcl, generated; do not edit"
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict get $masters [$inst getName]] ne $master} {
+        puts $swaps [list replace_cell [$inst getName] $master]
+        incr count
+    }
 }
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+close $swaps
+utl::info FLW 973 "Wrote $count new clock buffer flavours to $::env(RESULTS_DIR)/5_3_clock_swaps.tcl."

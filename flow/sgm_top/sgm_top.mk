@@ -62,15 +62,18 @@ top-cts: top-place
 	$(TOP_FLOW) SGM_STAGE=backend cts
 
 # The top's global route is its own script (flow/sgm_top/global_route.tcl), and the detailed route is the
-# flow's. The route ECO (flow/sgm_top/route_eco.tcl) balances the clock branches and repairs hold on extracted
-# wires, routes the repaired nets again and places the fill, in place of the flow's fill step.
+# flow's. The route ECO (flow/sgm_top/route_eco.tcl) balances the clock branches on extracted
+# wires in one session and applies the new flavours to a fresh copy of the routed database in another,
+# with the fill, in place of the flow's fill step.
 top-route: top-cts
 	$(TOP_FLOW) SGM_STAGE=backend run RUN_SCRIPT=flow/sgm_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(TOP_FLOW) SGM_STAGE=backend do-5_2_route
 	$(MAKE) --no-print-directory top-route-eco REV=$(REV)
 
 top-route-eco:
+	rm -f $(TOP_RESULTS)/5_3_clock_swaps.tcl
 	$(TOP_FLOW) SGM_STAGE=backend run RUN_SCRIPT=flow/sgm_top/route_eco.tcl RUN_LOG_NAME_STEM=5_3_route_eco
+	$(TOP_FLOW) SGM_STAGE=backend run RUN_SCRIPT=flow/sgm_top/route_eco_apply.tcl RUN_LOG_NAME_STEM=5_3_route_eco_apply
 	$(TOP_FLOW) SGM_STAGE=backend do-5_route do-5_route.sdc
 
 top-final: top-route
