@@ -146,3 +146,13 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 42
      - 3,379 hold buffers after the tree, 732 on the global route
      - top_route.rst
+   * - sgm_top, side pins clear of the via pads, clock balanced on extracted wires
+     - placement to detailed route at c852bf8, route ECO and finishing at 5a7195f
+     - GDS; detailed route ended at its 20-pass limit; ``signoff run`` (see top_route.rst)
+     - -43.9 on the views (one endpoint); flat timing -134.6 (SS), +237.8 (FF)
+     - -43.9 on the views; flat -160.4
+     - views +25.4 (SS), -30.5 (FF, 201 endpoints); flat +19.5 (SS), -38.7 (FF, 614 endpoints)
+     - 2,303
+     - 28
+     - 117 clock buffers to a higher threshold voltage after routing
+     - top_route.rst

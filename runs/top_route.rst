@@ -155,3 +155,114 @@ Flat timing of the block (``make flat-timing`` on the final netlists and SPEFs o
 The hold misses are the top's port registers into the partitions' input registers: at the fast corner ``g_row[2].u_extra_in/stage[64]`` is clocked at 452.6 ps and ``u_face4/u_input/beat_arrival`` at 678.8 ps, 52 ps after the partition's mean of 626.4 ps, while the data takes 124 ps, most of it in the partition's own input buffering. The top's own run, on the partition's timing views, read +6.2 ps of hold on the same paths after its repair on the global route, so the views' hold checks at the input pins do not carry the lateness of the partition's input registers. Setup meets at both corners in both modes. This is the decisive miss of the top: the port registers must be clocked later, or the paths repaired against flat timing, and the views' input checks must be read against the flat figures.
 
 ``signoff run signoff/sgm_top.toml`` on this database (``build/signoff/sgm_top``) had reported these checks when this record was written: lock, size, design, bench, coverage, exceptions, sdc and mutants pass; antenna, placement, equiv, parasitics, grid, rtl, corners, macros, gatesim and power pass every item and fail only on their pending rows, which are now removed; constrained fails in both modes on 48 unconstrained endpoints, the scan links between partitions and the SI pins after a partition's chain. The run's remaining checks (slack, clocks, routing, drc, lvs, ir and the rest), the scan shift simulation and the four-state simulation of the final netlists were still running.
+
+The rest of the fourth pass's checks, run afterwards on the same database (``signoff run --only structure,crossings,routing,power,ir,lvs,slack,clocks,electrical,constrained -j 4``, ``build/signoff/sgm_top_part``, 777 s), and the own simulations of its final netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - power
+     - passes, 460.4 mW with each partition counted at the 75 mW of its own run
+   * - slack
+     - hold -65.9 ps (SS), -78.3 ps (TT), -98.0 ps (FF) at the partition inputs and the seam stages; output hold at ``out_data_5[21]`` -10.2 to -36.4 ps; setup +1.7 ps
+   * - clocks
+     - port skew 105.1 ps at SS against 55.6 ps (``g_face[5].u_port_out`` at 698.1 ps, mean 803.3 ps, 800 of 810 port registers over); clock slew 67.0 ps at TT on 4 pins of ``u_seam_5s_4n``
+   * - electrical
+     - 368 pins over the 320 ps slew limit at SS, 265 of them the inputs of repair buffers fed over a partition row (``wire15267/A`` 1,052 ps, the 225 um wire from ``u_face3/seam_s_data[23]`` to C01)
+   * - ir
+     - 1.35% on VDD and 1.34% on VSS against the top's 1%, worst at the partitions' own supply nodes (``u_face5``, 9.45 mV)
+   * - routing, lvs
+     - the 42 violations above; LVS joins VDD, VSS and two ``dep_data`` nets through the M6 shorts
+   * - structure
+     - 13 allowances that match nothing in the final netlist (constant depth bits and lockup latches, which only the partition has)
+   * - crossings
+     - ``rst_n`` into the reset synchronizers had no entry, and the 48 scan links were taken for asynchronous crossings
+   * - constrained
+     - the 48 scan links between partitions and the SI pins behind them
+   * - scan shift (``make scan-shift-top``)
+     - passes: 8 chains of 4,313 to 4,320 flops through the six partitions and the top, 0 wrong and 0 unknown bits (2,657 s)
+   * - four-state (``make four-state-netlist`` on both final netlists)
+     - 13 of 15 checks pass; ``scan_out`` is unknown after a reset in pixel phases 1 and 3 (``1xx00xx0``)
+
+Causes found:
+
+- The scan links. Each partition's ``scan_out`` is its lockup latch ANDed with ``test_mode``, and the views were written with ``test_mode`` held low, so the model gave ``scan_out`` no arc at all (commit caefd4f leaves ``test_mode`` free there; a trial view then has a ``falling_edge`` arc from ``clk``).
+- The four-state miss. The top's chains end on flops without a reset and reach ``scan_out`` through a buffer alone; commit caefd4f adds the partition's AND with ``test_mode`` at the top too.
+- Port skew and hold. See the fifth pass.
+
+Fifth pass: clock balance on extracted wires
+--------------------------------------------
+
+Reading the routed top with its SPEF in a session of its own, at the slow corner, the register groups beside the partition rows arrived 750 to 784 ps and those in the channels 870 to 904 ps, against 846 to 862 ps when the balance on the global route measured them, and the partition pins 613 to 628 ps against 568 to 572 ps. The global route's estimate and the extracted wires disagree by up to 130 ps on this trunk, and differently on each kind of branch, so no balance before detailed routing meets its targets. A first session of the route ECO read every branch 250 to 300 ps early: the clock buffers share their names with their nets, a SPEF names a net's inner nodes ``net:index``, and the reader took them for pins of the buffer of that name and dropped those nets' parasitics (``STA-1652``). The final stage renamed the buffers before it wrote its SPEF, so flat timing and sign-off were not affected.
+
+Fixes (commits c852bf8, 63e7104):
+
+- ``flow/sgm_top/pins.tcl`` steps each west and east pin by M4 tracks until it is 80 nm from every rail's centre line, clear of the first strap's via pads, and ``flow/sgm_top/side_pin_check.tcl`` fails the floorplan otherwise (it fails on the fourth pass's floorplan, with 357 such pins).
+- ``flow/sgm_top/route_eco.tcl`` takes the place of the fill step: it renames the buffers, extracts, and ``flow/sgm_top/clock_vt_balance.tcl`` slows each early branch by giving its delay buffers, its end and then each level of the tree below it a higher threshold voltage, one step at a time while the branch's mean comes nearer its target. The kit's flavours of a cell share one layout, so no wire moves.
+
+On the fourth pass's routed database (4 threads) the balance swapped 263 buffers and gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - on the partition views, extracted wires
+     - before
+     - after
+   * - register groups, slow corner
+     - 751.1 to 904.1 ps
+     - 900.7 to 915.9 ps (target 911.9 ps)
+   * - partition pins, slow corner
+     - 612.8 to 627.9 ps
+     - 625.9 to 630.6 ps
+   * - setup, slow corner
+     - +28.0 ps
+     - +28.0 ps
+   * - hold, slow corner
+     - -55.0 ps
+     - +18.6 ps
+   * - hold, fast corner
+     - -98.0 ps
+     - -63.5 ps (``u_face4/pix_valid``)
+
+The fast corner still misses at the partition inputs because the higher threshold voltage slows a buffer 1.7 times as much at the slow corner as at the fast one, while the partition's own tree and the trunk's wires scale by 1.4: balanced at the slow corner, the west-margin groups arrive about 70 ps early at the fast one. Moving those groups later would break the input budgets and the 55.6 ps port skew limit, since they are the west edge's port registers too. The misses need delay on the data paths, which needs routing.
+
+A hold repair on the extracted wires was tried in the same stage (+18 ps of hold uncertainty at the partitions' clock pins, for the views' optimism against flat timing): it added 3,199 buffers and touched 5,317 nets, and the detailed route of those nets, with every other net's guides put back as routed, counted 74,051 violations a tenth of the way through its first pass. It was stopped and is not in the flow. A detailed route of the unchanged routed database with its own guides took about 40 minutes a pass at 6 threads (28 violations at a tenth), so any rerouting ECO on this top costs at least that.
+
+The fifth pass itself: the flow from the floorplan with the pin fix (commit c852bf8, 8 threads), the route ECO and the finishing stages of commit 5a7195f. The first finishing of this pass wrote its database after the ECO's extraction, which orders each net's wires and drops the detailed router's patches: sign-off then found 14,941 M2 minimum-area and 1,024 corner-spacing violations that ``signoff --only routing`` on ``5_2_route.odb`` did not (28 shorts). The ECO now measures in one session and applies the new flavours to a fresh copy of the routed database in another (``flow/sgm_top/route_eco_apply.tcl``); the figures below are from that second finishing. Commit caefd4f (views with a ``scan_out`` arc, the top's ``scan_out`` gated with ``test_mode``) came after this pass's placement and is not in it.
+
+Global route after the tree: total overflow 2,303, wirelength 824k um; repair there ended at setup -11.5 ps and hold +7.6 ps on the partition views. Detailed routing (8 threads, 20 passes) went from 7,551 violations after the first pass to 1,329, 555, 165 and 28 after the 13th, and stayed at 28: all M6 shorts of the spine's jogging wires against the partitions' east edges. The west-edge shorts are gone. The route ECO moved 117 clock buffers to a higher threshold voltage and balanced the register groups to 846.4 to 851.7 ps and the partition pins to 564.5 to 566.1 ps (targets 849.3 and 565.2 ps).
+
+``signoff run signoff/sgm_top.toml -j 8`` (``build/signoff/sgm_top``) on this database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - checks
+     - result
+   * - lock, size, design, equiv, parasitics, corners, grid, placement, rtl, macros, exceptions, bench, power, sdc, gatesim, coverage
+     - pass
+   * - structure, clocks
+     - pass every item (port skew and clock slew now within their limits), fail only on their pending rows, which are removed
+   * - slack
+     - setup -43.9 ps at SS on one endpoint, ``u_control/stage[71]`` in the north margin to ``u_face4/cfg_addr[1]``, 700 um south; hold -30.5 ps at FF on 201 inputs of ``u_face4`` and ``u_face2``; hold at SS +25.4 ps
+   * - electrical
+     - 368 pins over 320 ps of slew at SS, worst ``wire15452/A`` at 727 ps
+   * - routing, lvs
+     - the 28 M6 shorts and 12 V6 shorts that join them to VDD and VSS
+   * - ir
+     - 1.35% (VDD) and 1.34% (VSS) at the partitions' supply nodes against 1%; the top's own cells at most 0.56%
+   * - crossings, constrained
+     - the scan links between partitions, as in the fourth pass
+
+Flat timing (``make flat-timing``, 366 s)::
+
+   FAIL slow/func: setup -134.6 ps (TNS -160.4 ps, 3 violating), hold 19.5 ps (0 violating), clock spread 138.3 ps (means 39.4 ps)
+   PASS slow/shift: setup 318.3 ps, hold 19.5 ps
+   FAIL fast/func: setup 237.8 ps, hold -38.7 ps (TNS -10647.7 ps, 614 violating), clock spread 130.7 ps (means 50.2 ps)
+   FAIL fast/shift: setup 604.0 ps, hold -38.7 ps (614 violating)
+
+Against the fourth pass, hold at the partition inputs improved from -73.0 to +19.5 ps at SS and from -108.1 to -38.7 ps at FF, with 614 endpoints failing instead of 797. Flat timing now reads setup on the three ``cfg_addr[1]`` inputs 91 ps worse than the views (-134.6 against -43.9 ps at ``u_face4``); the broadcast from the north margin crosses two partition rows with no pipeline stage near the south faces since the frame control's fence moved to the north margin in the fourth pass. ``make scan-shift-top`` passes on this pass's final netlists (8 chains of 4,313 to 4,320 flops, 2,819 s).
+
+Still open, in order: hold at FF at the partition inputs, which needs delay on the data paths and therefore routing, or a balance before detailed routing whose estimate agrees with the extracted wires; the ``cfg_addr`` broadcast; the slew of the repair buffers fed over the partition rows, which the channel moves place at the far end of their wires; the drop, for which a denser M7 grid over the partitions is the next step; and the spine jogs.

@@ -4,9 +4,9 @@ Onshore-SGM is the omnidirectional semi-global stereo matcher of a robot depth c
 
 ![Routed sgm_face partition](runs/sgm_face_route.png)
 
-![Routed sgm_top, 42 detailed-route violations marked](runs/sgm_top_route.png)
+![Routed sgm_top, 28 detailed-route violations marked at the partitions' east edges](runs/sgm_top_route.png)
 
-The design is **not signed off**. The partition `sgm_face` is signed off: its routed database and GDS pass the whole sign-off command (`SIGNOFF PASS`, commit 8490987). The top level `sgm_top` is routed to a GDS with 42 detailed-route violations left, and flat timing of the whole block misses hold by up to 108 ps at the partitions' inputs. See Status below.
+The design is **not signed off**. The partition `sgm_face` is signed off: its routed database and GDS pass the whole sign-off command (`SIGNOFF PASS`, commit 8490987). The top level `sgm_top` is routed to a GDS with 28 detailed-route violations left; flat timing of the whole block meets hold at the slow corner and misses it by up to 38.7 ps at the fast corner at the partitions' inputs, and misses setup on one configuration broadcast. See Status below.
 
 ## Targets and measured results
 
@@ -15,8 +15,9 @@ Every figure names the commit and the run that produced it. Figures before the c
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
 | core clock, partition | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV | routed: setup +10.6 ps (SS), hold +5.7 ps (FF), every mode and corner | `signoff run --record` (full), runs/face_route.rst, 8490987 | met, signed off |
-| core clock, top | same | on the partition views after repair on the global route: setup -0.39 ps, hold +6.23 ps; flat timing of the routed block (both levels' SPEF): setup +12.3 ps (SS) and +238.2 ps (FF), hold -73.0 ps (SS) and -108.1 ps (FF) at 765 to 797 partition inputs | `flow/sgm_top/global_route.tcl` and `make flat-timing`, 9dfc7e1 and the finishing of this commit, runs/top_route.rst | open: hold at the partition inputs |
+| core clock, top | same | routed, on the partition views: setup -43.9 ps (SS, one endpoint), hold +25.4 ps (SS) and -30.5 ps (FF, 201 endpoints); flat timing of the routed block: setup -134.6 ps (SS, 3 `cfg_addr[1]` inputs), hold +19.5 ps (SS) and -38.7 ps (FF, 614 partition inputs) | `signoff run` and `make flat-timing`, fifth pass (c852bf8 to detailed route, 5a7195f after), runs/top_route.rst | open: FF hold at the partition inputs, the `cfg_addr` broadcast |
 | scan shift clock | 100 MHz, exclusive | partition routed: setup and hold pass at every corner in mode `shift` | `signoff run --record` (full), 8490987 | met for the partition |
+| port skew, clock slew, top | port registers within 55.6 ps of their mean, clock slew at most 60 ps | `clocks` passes every item on the routed top after the clock balance on extracted wires | `signoff run`, fifth pass (5a7195f) | met |
 | uncertainty | setup 33 ps, hold 8 ps | in every SDC; `sdc` passes at the partition | `signoff run`, 8490987 | met |
 | throughput | one full-size cube frame in 291.3 us (262,128 + L cycles) | 262,161 cycles, 291.26 us | bench `test=workload`, `signoff --only bench`, 20d0b53 | met on RTL |
 | latency | constant, at most 40 cycles, equal on all faces | 33 cycles on every face and every run | same | met on RTL |
@@ -25,9 +26,9 @@ Every figure names the commit and the run that produced it. Figures before the c
 | SRAMs | 12 per partition, 72 in all | 12 per partition | netlist | met |
 | partition utilization | 40% at RTL freeze, at most 56% after the outline change | 39.7% of the routed partition (cells, taps and SRAMs over the core) | `scripts/check_floorplan.tcl`, 8490987 | met |
 | channels | at most 10 um | north margin 9.724 um, C01 and C12 9.996 um, south margin 9.984 um, spine 9.696 um, side margins 5.184 and 5.120 um | top floorplan, a55c281 | met |
-| channel load | about 80% of the adjusted tracks, no global-route overflow | global route after the tree overflows 2,037 (13,096 before the channel moves), on M6 where C01 crosses the spine and on M5 and M7 in the spine | `flow/sgm_top/global_route.tcl`, 9dfc7e1, runs/top_route.rst | open |
+| channel load | about 80% of the adjusted tracks, no global-route overflow | global route after the tree overflows 2,303 (13,096 before the channel moves), on M6 where C01 crosses the spine and on M5 and M7 in the spine; detailed routing leaves 28 M6 shorts there | `flow/sgm_top/global_route.tcl`, fifth pass at c852bf8, runs/top_route.rst | open |
 | SLVT share | at most 32% of cells | 20.6% of the routed partition (8,852 of 42,988 cells) | `scripts/vt_share.tcl`, 8490987 | met for the partition; top not counted |
-| static IR drop | 3% per rail (2% partition, 1% top) | partition: `ir` passes at 2% | `signoff run`, 8490987 | partition met; top not measured |
+| static IR drop | 3% per rail (2% partition, 1% top) | partition: `ir` passes at 2%; top: 1.35% (VDD) and 1.34% (VSS) with the partitions' 75 mW each, worst at the partitions' supply nodes | `signoff run`, 8490987 and the fifth top pass (5a7195f) | partition met; top open |
 | layers | partitions M1-M6, top M1-M7 | partition routed on M1-M6, `routing` and `grid` pass | `signoff run`, 8490987 | met for the partition |
 | mutants | 85% of 30, 70% of 20 in control | sgm_top 29 of 30 and 18 of 20; sgm_face 29 of 30 and 17 of 20 | `signoff --only mutants`, 20d0b53 | met |
 | coverage | 90% of lines and branches | passes at both levels, and runs in CI | `signoff --only coverage`, sgm_face in the full run, 1b8e655; sgm_top at 19f9bca | met |
@@ -39,10 +40,10 @@ Closed: the specification, interface and design review (`doc/`), the reference m
 Open, each listed in `signoff/pending` with its figure:
 
 - The partition is signed off (8490987, runs/face_route.rst): setup +10.6 ps, hold +5.7 ps, 5,593 um2 of cells and 75.0 mW, with its figures in `runs/signoff.csv`. An ECO stage for the routed database was tried and withdrawn, because its reroute counted over 500,000 violations for a 68-cell change, for a cause not found (runs/face_route.rst).
-- The top is routed to a GDS (flow at 9dfc7e1 with the finishing fixes of the commit that records it, runs/top_route.rst): its cells stand in the channels where their wires turn (`flow/sgm_top/channel_snap.tcl`), its clock branches are balanced again on the global route, and design and timing are repaired there. The global route still overflows (2,037), and detailed routing left 42 violations after 20 passes (24 shorts of the spine's jogging wires against the partitions' east edges, 17 of the west-edge port wires against supply via pads). Flat timing of the routed block meets setup at both corners but misses hold by up to 73 ps (SS) and 108 ps (FF) at 765 to 797 partition inputs, paths that the top's run on the partition views read at +6.2 ps; that gap between the views and flat timing is the top's decisive miss. `signoff run` of the routed top and the own simulations of its final netlists are recorded in runs/top_route.rst as far as they had run when this was written.
+- The top is routed to a GDS (fifth pass: placement to detailed route at c852bf8, route ECO and finishing at 5a7195f, runs/top_route.rst). Its side pins now keep clear of the supply via pads, and the route ECO (`flow/sgm_top/route_eco.tcl`) balances the clock branches on extracted wires by the clock buffers' threshold voltage, because the balance on the global route came out up to 130 ps off once routed. `signoff run` of it passes 20 checks, `clocks` (port skew, clock slew) and `structure` among them, and fails on slack (setup -43.9 ps on the `cfg_addr` broadcast to `u_face4`, hold -30.5 ps at FF on 201 partition inputs), slew on 368 pins (repair buffers fed by wires over the partition rows), the top's drop (1.35% against 1%), the 28 M6 shorts of the spine jogs (routing, LVS), and the scan links between partitions (crossings, constrained). Flat timing meets hold at SS (+19.5 ps, -73.0 ps before), misses it at FF by up to 38.7 ps (-108.1 ps before), and misses setup at three `cfg_addr[1]` inputs by up to 134.6 ps. The scan shift simulation passes on both levels' final netlists; the four-state simulation of the fourth pass's final netlists read `scan_out` unknown after a reset in two pixel phases.
+- Commit caefd4f, after this top's placement, writes the partition views with `test_mode` free, which gives `scan_out` its arc for the scan links, and gates the top's `scan_out` with `test_mode` for the four-state run; no top run has used it yet, and it changes `flow/common/scan_stitch.tcl`, which the partition shares.
 - The signed-off partition's database comes from 8490987. Flow scripts that the partition shares have changed since (`flow/common/post_cts.tcl` gained a hook that the partition leaves unset, `flow/common/scan_stitch.tcl` places the scan-out buffer at the port only at the top); a rebuild of the partition on the current commit has not been run to show that it is unchanged.
 - A partition rebuilt with its east-edge pins level with its neighbour's west-edge pins, which would remove the spine jogs, failed sign-off (setup -5.7 ps, hold -5.7 ps, port skew 72.8 ps) and was not taken (runs/face_route.rst).
-- The top's scan chains end on its own flops after `u_face5`; the scan shift simulation of the top has only run on a trial stitch of a placed top.
 - Mutant survivors with an argument, not a proof, that no port changes: the up-left clock-gate reset term, two partition control bits, a selection clock-gate enable and three SRAM control bits (doc/verification.rst, Mutants that no run catches).
 - The outline change (revision `short`) is not started.
 
