@@ -255,6 +255,17 @@ Global route after the tree: total overflow 2,303, wirelength 824k um; repair th
      - 1.35% (VDD) and 1.34% (VSS) at the partitions' supply nodes against 1%; the top's own cells at most 0.56%
    * - crossings, constrained
      - the scan links between partitions, as in the fourth pass
+   * - drc
+     - 18 markers of M6.AUX.3 (M6 may not bend) at x = 494.86 um, the jogging wires at the east partitions' edge, on the 735 of 3,672 windows that the deck ran (3,438 s)
+   * - levels, mutants, goals
+     - pass; ``levels`` fails only on its pending row, which is removed
+   * - record
+     - ``runs/signoff.csv`` has no row for the top, which is written once a run passes
+
+The run's verdict was ``SIGNOFF FAIL sgm_top (not signed off): 18 passed; failed: structure, clocks, levels; open: crossings, routing, ir, drc, lvs, slack, electrical, constrained, record``, where the three failures are pending rows with nothing left under them. Its figures::
+
+   synth_cells=9406 cell_area_um2=3545.1 wire_length_um=7.9088e+05 power_mw=460.36 period_ns=1.111
+   setup_slack_ns=-0.043868 hold_slack_ns=-0.030488 timed_endpoints=23318 exceptions=10
 
 Flat timing (``make flat-timing``, 366 s)::
 
