@@ -277,3 +277,5 @@ Flat timing (``make flat-timing``, 366 s)::
 Against the fourth pass, hold at the partition inputs improved from -73.0 to +19.5 ps at SS and from -108.1 to -38.7 ps at FF, with 614 endpoints failing instead of 797. Flat timing now reads setup on the three ``cfg_addr[1]`` inputs 91 ps worse than the views (-134.6 against -43.9 ps at ``u_face4``); the broadcast from the north margin crosses two partition rows with no pipeline stage near the south faces since the frame control's fence moved to the north margin in the fourth pass. ``make scan-shift-top`` passes on this pass's final netlists (8 chains of 4,313 to 4,320 flops, 2,819 s), and ``make four-state-netlist`` on them passes 13 of 15 checks, with ``scan_out`` unknown after a reset in pixel phases 1 and 3 as before (1,631 s).
 
 Still open, in order: hold at FF at the partition inputs, which needs delay on the data paths and therefore routing, or a balance before detailed routing whose estimate agrees with the extracted wires; the ``cfg_addr`` broadcast; the slew of the repair buffers fed over the partition rows, which the channel moves place at the far end of their wires; the drop, for which a denser M7 grid over the partitions is the next step; and the spine jogs.
+
+Views with a ``scan_out`` arc. Written by commit caefd4f's ``views.tcl`` from the signed-off partition's database (one session a corner, 1 thread each), the views give each ``scan_out`` a ``falling_edge`` arc from ``clk`` and a combinational arc from ``test_mode``. ``signoff run --early`` on the top's synthesized netlist with those views (``-D rev=probe2``, a scratch folder that points at them) passes ``constrained`` with 19 of 19 items, where the same run on the fifth pass's views leaves the 40 scan-link endpoints unconstrained in both modes.
