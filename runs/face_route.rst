@@ -172,3 +172,13 @@ The top's global route showed every wire that crosses the spine between a west p
    SIGNOFF FAIL sgm_face (not signed off): 25 passed; failed: slack, clocks
 
 A further partition iteration did not fit this session, so the pin order of the signed-off partition stays, and the top keeps the spine jogs (listed as a weakness in signoff/pending under channel_load). The trial's change is the one line of ``flow/sgm_face/pins.tcl`` described above; it needs its own closure run before it can be taken.
+
+Rebuild on the current shared scripts
+-------------------------------------
+
+The shared flow scripts changed after the signed-off run (``flow/common/post_cts.tcl`` gained a hook that the partition leaves unset, ``flow/common/scan_stitch.tcl`` changed only at the top). ``make final`` at commit caefd4f on a separate work tree (6 threads) rebuilt the partition from synthesis; its first detailed route was killed by the kernel for memory (25 GB) while the top's sign-off ran beside it, and the second routed to no violation. ``signoff run signoff/sgm_face.toml -j 12`` on it ended::
+
+   SIGNOFF PASS sgm_face: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   figures: synth_cells=33157 cell_area_um2=5592.8 power_mw=74.996 setup_slack_ns=0.010643 hold_slack_ns=0.005741
+
+These are the signed-off figures, and ``record`` passed against ``runs/signoff.csv``. ``lock`` was not applicable there because the work tree has no locked limits beside it, so this run is a rebuild check, not a sign-off of its own.

@@ -42,7 +42,7 @@ Open, each listed in `signoff/pending` with its figure:
 - The partition is signed off (8490987, runs/face_route.rst): setup +10.6 ps, hold +5.7 ps, 5,593 um2 of cells and 75.0 mW, with its figures in `runs/signoff.csv`. An ECO stage for the routed database was tried and withdrawn, because its reroute counted over 500,000 violations for a 68-cell change, for a cause not found (runs/face_route.rst).
 - The top is routed to a GDS (fifth pass: placement to detailed route at c852bf8, route ECO and finishing at 5a7195f, runs/top_route.rst). Its side pins now keep clear of the supply via pads, and the route ECO (`flow/sgm_top/route_eco.tcl`) balances the clock branches on extracted wires by the clock buffers' threshold voltage, because the balance on the global route came out up to 130 ps off once routed. A whole `signoff run` of it (all checks, 3,438 s of them in the DRC deck) ends `SIGNOFF FAIL`: 21 checks pass, `clocks` (port skew, clock slew), `structure` and `levels` among them, and it fails on slack (setup -43.9 ps on the `cfg_addr` broadcast to `u_face4`, hold -30.5 ps at FF on 201 partition inputs), slew on 368 pins (repair buffers fed by wires over the partition rows), the top's drop (1.35% against 1%), the 28 M6 shorts of the spine jogs (routing, LVS, and 18 M6 bend markers in DRC), and the scan links between partitions (crossings, constrained). Flat timing meets hold at SS (+19.5 ps, -73.0 ps before), misses it at FF by up to 38.7 ps (-108.1 ps before), and misses setup at three `cfg_addr[1]` inputs by up to 134.6 ps. The scan shift simulation passes on both levels' final netlists; the four-state simulation of the final netlists reads `scan_out` unknown after a reset in two of the four pixel phases (13 of 15 checks pass).
 - Commit caefd4f, after this top's placement, writes the partition views with `test_mode` free, which gives `scan_out` its arc for the scan links, and gates the top's `scan_out` with `test_mode` for the four-state run; no top run has used it yet, and it changes `flow/common/scan_stitch.tcl`, which the partition shares.
-- The signed-off partition's database comes from 8490987. Flow scripts that the partition shares have changed since (`flow/common/post_cts.tcl` gained a hook that the partition leaves unset, `flow/common/scan_stitch.tcl` places the scan-out buffer at the port only at the top); a rebuild of the partition on the current commit has not been run to show that it is unchanged.
+- The signed-off partition's database comes from 8490987. Rebuilt from its synthesized netlist on the flow scripts of caefd4f (a separate work tree, 6 threads), it routed with no violation and `signoff run signoff/sgm_face.toml` ended `SIGNOFF PASS` (27 checks) with the same figures: setup +10.6 ps, hold +5.7 ps, 5,592.8 um2 of cells, 75.0 mW, and `record` within 2% of `runs/signoff.csv`. In that work tree `lock` could not compare against the locked limits and was not applicable (runs/face_route.rst).
 - A partition rebuilt with its east-edge pins level with its neighbour's west-edge pins, which would remove the spine jogs, failed sign-off (setup -5.7 ps, hold -5.7 ps, port skew 72.8 ps) and was not taken (runs/face_route.rst).
 - Mutant survivors with an argument, not a proof, that no port changes: the up-left clock-gate reset term, two partition control bits, a selection clock-gate enable and three SRAM control bits (doc/verification.rst, Mutants that no run catches).
 - The outline change (revision `short`) is not started.
