@@ -2,13 +2,14 @@
 
 # Clock tree
 # pre_cts.tcl builds the trunk and a branch to each partition pin and register group (clock_trunk.tcl), and
-# post_cts.tcl balances the branches to the partition view's latency (clock_balance.tcl).
+# post_cts.tcl balances the branches to the partition view's latency (clock_balance.tcl). The scan chains and
+# timing repair follow in a session of their own (cts_repair.tcl, see sgm_top.mk).
 # The tree builder builds below the group taps only, as pre_cts.tcl appends them to CTS_ARGS with -clk_nets.
 # CTS_ARGS replaces the stock arguments, so the buffer list and the clustering are repeated here.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST)
 export PRE_CTS_TCL = flow/sgm_top/pre_cts.tcl
-# Timing is repaired once, after the balance and the scan chains, in the shared post_cts.tcl.
+# Timing is repaired once, after the balance and the scan chains, by the shared post_cts.tcl in cts_repair.tcl.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/sgm_top/post_cts.tcl
 export SGM_SDC_FILE = constraints/sgm_top.func.sdc

@@ -33,10 +33,13 @@ proc clock_estimate {} {
 }
 set_propagated_clock [all_clocks]
 
+# A later session reads the branches with the procedures below and balances nothing
+set report_only [expr {[info exists ::clock_balance_report_only] && $::clock_balance_report_only}]
+
 # Repeat the long clock wires before the balance
 # The shared post_cts.tcl repairs long clock wires after it, and each repeater there would make one branch 40 to
 # 90 ps late.
-if {$::clock_balance_estimate eq "placement"} {
+if {$::clock_balance_estimate eq "placement" && !$report_only} {
     estimate_parasitics -placement
     repair_clock_nets
 }
@@ -167,6 +170,10 @@ set ::clock_delay_master $delay_master
 
 proc is_face_branch {pins} {
     return [[[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getMaster] isBlock]
+}
+
+if {$report_only} {
+    return
 }
 
 # Set the targets

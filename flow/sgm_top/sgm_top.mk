@@ -58,8 +58,12 @@ top-congestion: top-place
 	$(TOP_FLOW) run RUN_SCRIPT=flow/sgm_top/congestion.tcl RUN_LOG_NAME_STEM=congestion
 
 # Clock tree, routing and finishing
+# The tree and its balance are the flow's stage 4_1; the scan chains and the repairs follow in a session of
+# their own (flow/sgm_top/cts_repair.tcl), whose database the flow's copy step would not take, so make copies it.
 top-cts: top-place
-	$(TOP_FLOW) SGM_STAGE=backend cts
+	$(TOP_FLOW) SGM_STAGE=backend do-4_1_cts
+	$(TOP_FLOW) SGM_STAGE=backend run RUN_SCRIPT=flow/sgm_top/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair
+	cp $(TOP_RESULTS)/4_2_cts_repair.odb $(TOP_RESULTS)/4_cts.odb
 
 # The top's global route is its own script (flow/sgm_top/global_route.tcl), and the detailed route is the
 # flow's. The route ECO (flow/sgm_top/route_eco.tcl) balances the clock branches on extracted
