@@ -14,6 +14,13 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold scan_clk low: it is no clock in this mode, and the mux keeps it from every register.
 set_case_analysis 0 [get_ports scan_clk]
 
+# Scan links out of the partitions
+# Each partition's scan_out is its chain's lockup latch ANDed with test_mode, so it is held low in this mode. The
+# partition's timing view keeps the latch's falling-edge arc whatever test_mode is, which would time every link to
+# the next chain stage as a half-cycle path of clk. Mode shift times these links at scan_clk, and the four-state
+# testbench checks that every partition's scan_out stays low while test_mode is low.
+set_false_path -through [get_pins u_face*/scan_out*]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

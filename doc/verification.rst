@@ -128,8 +128,10 @@ The first section covers DR4 of the design review, because the first frame reads
 check           passes when
 =============== ==========================================================================================
 ``controls``    From the first cycle after the first release, every ``in_ready_N``, ``out_valid_N``,
-                ``flag_done``, ``flag_busy``, ``flag_error`` and ``scan_out`` is 0 or 1 in every cycle.
-                A failure names the first signal and its cycle.
+                ``flag_done``, ``flag_busy``, ``flag_error`` and ``scan_out`` is 0 or 1 in every cycle,
+                and every partition's ``scan_out`` is 0 while ``test_mode`` is low, which the false path
+                through those pins in the top's mode ``func`` rests on. A failure names the first signal
+                and its cycle.
 ``depth``       No bit of ``out_data_N`` is unknown in a cycle with ``out_valid_N`` high.
 ``frame``       ``flag_done`` rises within 2,000 cycles of the last beat, and each face has given the
                 frame's 36 depth beats.

@@ -117,7 +117,18 @@ module four_state_tb;
     $display("%s %s %s: %s", ok ? "PASS" : "FAIL", section, check, detail);
   endtask
 
-  // Name the first unknown control output
+  // Scan outputs of the partitions
+  // The constraints of mode func declare the paths through them false, because each is held low while test_mode is low.
+  logic [7:0] face_scan_out [FACES];
+
+  assign face_scan_out[0] = dut.u_face0.scan_out;
+  assign face_scan_out[1] = dut.u_face1.scan_out;
+  assign face_scan_out[2] = dut.u_face2.scan_out;
+  assign face_scan_out[3] = dut.u_face3.scan_out;
+  assign face_scan_out[4] = dut.u_face4.scan_out;
+  assign face_scan_out[5] = dut.u_face5.scan_out;
+
+  // Name the first unknown control output, or a partition scan output that is not held low
   function automatic string unknown_control();
     for (int n = 0; n < FACES; n++) begin
       if ($isunknown(in_ready[n]))
@@ -135,6 +146,10 @@ module four_state_tb;
       return $sformatf("flag_error = %b", flag_error);
     if ($isunknown(scan_out))
       return $sformatf("scan_out = %b", scan_out);
+    for (int n = 0; n < FACES; n++) begin
+      if (test_mode === 1'b0 && face_scan_out[n] !== 8'h00)
+        return $sformatf("u_face%0d scan_out = %b while test_mode is low", n, face_scan_out[n]);
+    end
     return "";
   endfunction
 
