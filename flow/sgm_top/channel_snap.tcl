@@ -301,3 +301,59 @@ proc report_channel_detours {label {max_pins 64} {worst 10}} {
     }
     return $risky
 }
+
+# Upsize the drivers of loads over the slew target
+# A repair buffer moved off a partition leaves a wire of up to a row's height on one side, and its driver was
+# sized for a shorter one: the fifth pass left 368 pins over the 320 ps limit, most of them repair buffers fed
+# over a partition row (runs/top_route.rst). Buffers and inverters step up their own threshold voltage's drive
+# ladder, one step a round. The caller legalizes afterwards.
+proc upsize_slew_drivers {label {target 256.0} {rounds 3}} {
+    set ladders {
+        BUF {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+        INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+    }
+    set db [ord::get_db]
+    set upsized [dict create]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -global_routing
+        set drivers [dict create]
+        set over 0
+        set worst 0.0
+        foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+            set slew [get_property $pin slew_max]
+            if {$slew <= $target} continue
+            incr over
+            set worst [expr {max($worst, $slew)}]
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            dict set drivers [$driver getInst] 1
+        }
+        set stepped 0
+        set stuck {}
+        foreach inst [dict keys $drivers] {
+            set name [[$inst getMaster] getName]
+            set next ""
+            if {[regexp {^(BUF|INV)(x[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $name - kind size suffix]} {
+                set ladder [dict get $ladders $kind]
+                set index [lsearch -exact $ladder $kind$size]
+                if {$index >= 0 && $index < [llength $ladder] - 1} {
+                    set next "[lindex $ladder [expr {$index + 1}]]_$suffix"
+                }
+            }
+            if {$next eq "" || [$db findMaster $next] eq "NULL"} {
+                lappend stuck [$inst getName]
+                continue
+            }
+            replace_cell [$inst getName] $next
+            dict set upsized [$inst getName] $next
+            incr stepped
+        }
+        utl::info FLW 983 [format "%s, round %d: %d input pins over %.0f ps (worst %.1f ps), %d drivers upsized, %d not\
+            a buffer or inverter or already the largest, such as %s." $label $round $over $target $worst $stepped \
+            [llength $stuck] [lrange $stuck 0 2]]
+        if {!$stepped} break
+    }
+    return [dict size $upsized]
+}

@@ -48,15 +48,32 @@ if {$::env(TOP_GRT_REPAIR)} {
     global_route -end_incremental -allow_congestion \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+    # Repair hold at the partition inputs with 35 ps more margin
+    # The route ECO slows early branches by threshold voltage, and an RVT buffer is 1.7 times as slow at SS as
+    # at FF where the partition's own tree is 1.4 times. Registers balanced at SS then launched up to 40 ps early
+    # at FF into the partitions (runs/top_route.rst, fifth pass). Only delay on the data paths, added before the
+    # detailed route, mends that. The pin uncertainty replaces the SDC's 8 ps there, and is taken off again
+    # before the SDC is written.
+    set face_clock_pins [get_pins u_face*/clk]
+    set_clock_uncertainty -hold 43 $face_clock_pins
     estimate_parasitics -global_routing
+    report_worst_slack -min
     if {[catch {repair_timing_helper} message]} {
         utl::warn FLW 991 "Timing repair on the global route stopped: $message"
     }
+    unset_clock_uncertainty -hold $face_clock_pins
     global_route -start_incremental
     snap_to_channels "after timing repair on the global route"
     detailed_placement
     global_route -end_incremental -allow_congestion \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+    # Upsize the drivers that the moves left with long wires
+    global_route -start_incremental
+    upsize_slew_drivers "after the channel moves"
+    detailed_placement
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_upsize.rpt
     check_placement -verbose
     report_channel_detours "after repair on the global route"
 

@@ -248,6 +248,26 @@ dict for {name box} $region_box {
     }
 }
 set spine_north_box [list $north_west $row0_top $north_east $die_height]
+
+# Last stage of the frame control in channel C01 about the spine
+# Its 38 registers drive every partition's frame-control pins. From the north margin the wires to the south row
+# ran 600 um and missed setup by 135 ps in flat timing (runs/top_route.rst, fifth pass). C01 lies midway
+# between the north edges of the north and south rows, and the fence keeps north of C01's seam band. The
+# pipeline is two stages of 38 bits, so the last stage holds bits 38 to 75 of the flattened register.
+set control_width 20.0
+lassign [dict get $channel_y C01] c01_bottom c01_top
+set c01_middle [expr {($c01_bottom + $c01_top) / 2.0}]
+set spine_middle [expr {($west_right + $east_left) / 2.0}]
+set control_box [list [expr {$spine_middle - $control_width / 2}] [expr {$c01_middle + $seam_band / 2 + $row_height}] \
+    [expr {$spine_middle + $control_width / 2}] [expr {$c01_top - $row_height}]]
+for {set bit 38} {$bit < 76} {incr bit} {
+    fence control_C01 $control_box "u_control/stage\\\[$bit\\\]*" 1
+}
+set control_count [expr {[dict exists $region_insts control_C01] ? [llength [dict get $region_insts control_C01]] : 0}]
+if {$control_count != 38} {
+    utl::error FLW 964 "The frame control's last stage has $control_count registers in C01, expected 38."
+}
+
 foreach pattern {u_lockstep/* u_config_decoder/error*} {
     fence spine_north $spine_north_box $pattern 1
 }
