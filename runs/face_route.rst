@@ -182,3 +182,14 @@ The shared flow scripts changed after the signed-off run (``flow/common/post_cts
    figures: synth_cells=33157 cell_area_um2=5592.8 power_mw=74.996 setup_slack_ns=0.010643 hold_slack_ns=0.005741
 
 These are the signed-off figures, and ``record`` passed against ``runs/signoff.csv``. ``lock`` was not applicable there because the work tree has no locked limits beside it, so this run is a rebuild check, not a sign-off of its own.
+
+Rebuild on a new machine
+------------------------
+
+The build folder was empty on a new machine, so ``make final NUM_CORES=8`` rebuilt the partition from synthesis at commit 72abccb (the flow scripts of caefd4f). Detailed routing ended with no violation after its sixth pass (1,765 s). ``signoff run signoff/sgm_face.toml -j 3`` (``build/signoff/sgm_face``) on that database ended::
+
+   SIGNOFF PASS sgm_face: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   figures: synth_cells=33157 cell_area_um2=5592.8 wire_length_um=4.2168e+05 power_mw=74.996 period_ns=1.111
+   setup_slack_ns=0.010643 hold_slack_ns=0.005741 timed_endpoints=23422 exceptions=4
+
+``lock`` passed against the locked limits this time, and ``record`` against ``runs/signoff.csv``. The figures equal the signed-off run's, and the static drop is 0.73% (5.08 mV) against the partition's 2%. ``make views`` then wrote the views for the top from this database, one openroad session a corner.

@@ -126,6 +126,16 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0
      - 5,593 um2 of cells, 39.7%
      - face_route.rst
+   * - sgm_face, rebuilt on a new machine
+     - 72abccb
+     - GDS, ``signoff run``: SIGNOFF PASS
+     - +10.6
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 5,593 um2 of cells
+     - face_route.rst
    * - sgm_top, own trunk, track-aligned partitions
      - a55c281, global route of 95709ab
      - clock tree; global route congested; detailed route unfinished
