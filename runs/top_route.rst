@@ -279,3 +279,16 @@ Against the fourth pass, hold at the partition inputs improved from -73.0 to +19
 Still open, in order: hold at FF at the partition inputs, which needs delay on the data paths and therefore routing, or a balance before detailed routing whose estimate agrees with the extracted wires; the ``cfg_addr`` broadcast; the slew of the repair buffers fed over the partition rows, which the channel moves place at the far end of their wires; the drop, for which a denser M7 grid over the partitions is the next step; and the spine jogs.
 
 Views with a ``scan_out`` arc. Written by commit caefd4f's ``views.tcl`` from the signed-off partition's database (one session a corner, 1 thread each), the views give each ``scan_out`` a ``falling_edge`` arc from ``clk`` and a combinational arc from ``test_mode``. ``signoff run --early`` on the top's synthesized netlist with those views (``-D rev=probe2``, a scratch folder that points at them) passes ``constrained`` with 19 of 19 items, where the same run on the fifth pass's views leaves the 40 scan-link endpoints unconstrained in both modes.
+
+Sixth pass: views with scan arcs, the broadcast stage in C01, hold margin on the global route
+---------------------------------------------------------------------------------------------
+
+The build folder was empty on a new machine, so the partition was rebuilt first (``SIGNOFF PASS``, runs/face_route.rst) and its views written from the routed database with ``test_mode`` free (commit caefd4f). Trial runs of the top on views of the partition's earlier stages (``REV=trial``, 4 and 6 threads) found two faults before the full run, both now fixed:
+
+- The clock-tree stage stopped with a segmentation fault in the design repair after the scan stitch (``dbNetwork::net``, from ``RepairDesign::repairDriver``), three times in a row, with and without the ``scan_out`` gate of caefd4f. The new views give ``scan_out`` an arc, so placement buffers the nets from ``u_face5`` to the ``scan_out`` ports, and the stitch removes those buffers. The balanced database saved before the stitch, stitched and repaired in a new session, passed; so did the same database saved after the stitch. The stage is now the flow's tree step with the balance alone, followed by ``flow/sgm_top/cts_repair.tcl`` in a session of its own (commit 0a5cabf).
+- With those views mode ``func`` timed each link from a partition's ``scan_out`` (its lockup latch, falling edge) to the next chain stage as a half-cycle path of ``clk``: after the tree the worst were ``u_config_decoder/cfg_valid`` SI at -1,448 ps and ``u_face4/scan_in[5]`` at -907 ps. Inside the partition ``scan_out`` is the latch ANDed with ``test_mode``, which mode ``func`` holds low, so ``constraints/sgm_top.func.sdc`` now declares the paths through ``u_face*/scan_out*`` false, and the four-state bench checks that each partition's ``scan_out`` stays 0 while ``test_mode`` is low (commit 56ac0ee). On the RTL the bench passes 16 of 16; with one bit of ``u_face3``'s ``scan_out`` forced high it fails ``controls`` in all five sections::
+
+     FAIL power_up controls: u_face3 scan_out = 00000100 while test_mode is low at cycle 18, 1 after the last release
+     four_state: FAIL rtl, 11 passed, 5 failed (56 s)
+
+The full pass also carries three changes aimed at the fifth pass's misses (commit cc1dec0): the last stage of the frame control (38 registers) fenced in C01 about the spine (``control_C01``, 20 x 2.2 um, 32% full), 43 ps of hold uncertainty at the partitions' clock pins during the timing repair on the global route, and drivers upsized after the channel moves while a load is over 256 ps of slew. The upsizing first called ``estimate_parasitics`` inside the incremental route, which stops there (``EST-0005``, seen at the end of the trial's global route); the caller now estimates before the incremental route opens.

@@ -306,7 +306,8 @@ proc report_channel_detours {label {max_pins 64} {worst 10}} {
 # A repair buffer moved off a partition leaves a wire of up to a row's height on one side, and its driver was
 # sized for a shorter one: the fifth pass left 368 pins over the 320 ps limit, most of them repair buffers fed
 # over a partition row (runs/top_route.rst). Buffers and inverters step up their own threshold voltage's drive
-# ladder, one step a round. The caller legalizes afterwards.
+# ladder, one step a round. The caller estimates the wires first, inside no incremental route, where
+# estimate_parasitics stops (EST-0005), and legalizes afterwards.
 proc upsize_slew_drivers {label {target 256.0} {rounds 3}} {
     set ladders {
         BUF {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
@@ -315,7 +316,6 @@ proc upsize_slew_drivers {label {target 256.0} {rounds 3}} {
     set db [ord::get_db]
     set upsized [dict create]
     for {set round 1} {$round <= $rounds} {incr round} {
-        estimate_parasitics -global_routing
         set drivers [dict create]
         set over 0
         set worst 0.0

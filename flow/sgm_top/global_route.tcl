@@ -69,6 +69,7 @@ if {$::env(TOP_GRT_REPAIR)} {
         -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
     # Upsize the drivers that the moves left with long wires
+    estimate_parasitics -global_routing
     global_route -start_incremental
     upsize_slew_drivers "after the channel moves"
     detailed_placement
