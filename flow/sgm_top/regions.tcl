@@ -268,6 +268,22 @@ if {$control_count != 38} {
     utl::error FLW 964 "The frame control's last stage has $control_count registers in C01, expected 38."
 }
 
+# Keep each of those registers' output inverters beside it
+# The scan flops have only QN, so synthesis puts an inverter behind each register. Left free, the inverter of
+# cfg_data[8] stood 270 ps of wire away from its register on the global route of the sixth pass, on the
+# broadcast's worst path (runs/top_route.rst).
+foreach inst [dict get $region_insts control_C01] {
+    set output [$inst findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+        set gate [$load getInst]
+        if {$gate eq $inst || ![$load isInputSignal] || [dict exists $claimed $gate]} continue
+        if {![regexp {^(INV|BUF)} [[$gate getMaster] getName]]} continue
+        dict set claimed $gate control_C01
+        dict lappend region_insts control_C01 $gate
+    }
+}
+
 foreach pattern {u_lockstep/* u_config_decoder/error*} {
     fence spine_north $spine_north_box $pattern 1
 }
