@@ -166,3 +166,13 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 28
      - 117 clock buffers to a higher threshold voltage after routing
      - top_route.rst
+   * - sgm_top, broadcast stage in C01, hold margin on the global route, views with scan arcs
+     - synthesis to the clock tree at cc1dec0, global and detailed route from fbe59be
+     - detailed route, stopped at its fifteenth pass with the session
+     - -116.5 after the tree; -4.5 at global route (one endpoint)
+     - -704.7 after the tree; -4.5 at global route
+     - +9.5 after the tree; +7.9 at global route (SS and FF), +45.0 at FF on the partition inputs
+     - 1,261
+     - 435 after the fifteenth pass, most in one spot of the north margin
+     - 3,332 hold buffers after the tree, 1,675 on the global route
+     - top_route.rst

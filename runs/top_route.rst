@@ -292,3 +292,37 @@ The build folder was empty on a new machine, so the partition was rebuilt first 
      four_state: FAIL rtl, 11 passed, 5 failed (56 s)
 
 The full pass also carries three changes aimed at the fifth pass's misses (commit cc1dec0): the last stage of the frame control (38 registers) fenced in C01 about the spine (``control_C01``, 20 x 2.2 um, 32% full), 43 ps of hold uncertainty at the partitions' clock pins during the timing repair on the global route, and drivers upsized after the channel moves while a load is over 256 ps of slew. The upsizing first called ``estimate_parasitics`` inside the incremental route, which stops there (``EST-0005``, seen at the end of the trial's global route); the caller now estimates before the incremental route opens.
+
+The full pass (8 threads, from synthesis on the rebuilt partition's views, synthesis to the clock tree at cc1dec0, the global route from fbe59be) measured, on the partition views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (SS)
+     - hold
+     - notes
+   * - clock tree, after repair and the channel moves (placement estimate)
+     - -116.5 ps
+     - +9.5 ps
+     - 150 delay buffers, pins at 542.2 ps and groups at 826.2 ps; 3,166 buffers for ``scan_en`` and ``test_mode``, 3,332 hold buffers, 2,775 repair cells moved off the partitions
+   * - global route, before repair
+     - -22.1 ps
+     - -46.4 ps
+     - overflow 1,261 (M6 1,031, M5 156, M7 41), against 2,303 in the fifth pass
+   * - global route, after the balance, design and timing repair
+     - -4.5 ps (one endpoint)
+     - +7.9 ps
+     - 196 delay buffers; 1,675 hold buffers with 43 ps of hold uncertainty at the partition pins
+
+A report on the global-route database (``5_1_grt.odb``, 4 threads) read the fast corner's hold at the partition inputs at +45.0 ps (``pix_data``, ``seam_w_data``, ``seam_n_data``) and +45.9 ps (``thru_in``), where the route ECO's threshold-voltage swaps took up to 40 ps in the fifth pass. The one setup miss is the broadcast, ``u_control/stage[46]`` in C01 to ``u_face5/cfg_data[8]``, and its path runs 268 ps of wire to the register's output inverter and back: the catch-all ``spine_north`` fence had taken every ``u_control`` cell, so the 38 inverters of the last stage stood in the north margin. Commit 0523b7a fences each of them with its register in C01 (38 SDFH and 38 INV cells, 36% full on this pass's tapcell database); no run has used it yet.
+
+The upsizing after the channel moves found 1,184 input pins over 256 ps and upsized 534, 67 and 27 drivers in three rounds, leaving 716 pins over 256 ps (worst 1,979 ps), behind 93 drivers that are not buffers or inverters or are already the largest, among them registers and the decoder's gates.
+
+Detailed routing (8 threads, at most 20 passes) went from 8,271 violations after the first pass to 2,018, 1,445, 978, 926, 926, 896, 830, 830, 822, 776, 608, 593, 455 and 435 after the fifteenth, where the fifth pass had reached 28. After the tenth pass 748 of the 776 lay in one spot of the north margin, x = 210 to 230 um, y = 700 to 712 um, between the exit stage of ``u_seam_0e_1w`` (fence up to x = 214.8 um) and the ``spine_north`` fence (from x = 220.05 um); the other 28 were at the spine's edges as in the fifth pass. Their nets are the exit stage's inputs and outputs (``seam_e_data[0]``, ``u_seam_0e_1w/exit_stage_data``), the broadcast ``face_control`` on its way from C01 to faces 0 and 1, the lockstep's gates and repair buffers. The global route had already reported its overflow there (capacity 29, usage 30 in each 0.57 um gcell at x = 220 um, y = 709 to 711 um). In that 45 x 12 um box the global-route database holds 155 um2 of cells: 253 of the lockstep's gates, 172 wire repeaters and 67 placement buffers on the seam bus, 152 seam cells and 36 ``u_control`` registers, and only 2 hold buffers, so the hold margin is not the cause. What changed against the fifth pass there is the broadcast: its 38 registers now stand in C01, and their inverters stayed in the north margin, so each of the 38 bits climbs the spine to the north margin and goes down again, besides the wires to faces 0 and 1. Commit 0523b7a removes that detour; whether the detour is what overloads the spot is not shown until a run has used it.
+
+The route was still running when this record was written, at its fifteenth pass of 20 (about 18 minutes a pass by then), so the sixth pass has no routed database, route ECO, GDS, sign-off run or flat timing yet, and the fifth pass's figures stay the latest for those.
+
+Still open after this pass: a clean detailed route with the broadcast's inverters beside their registers (0523b7a), then the route ECO's hold at FF with the 43 ps margin (+45 ps on the global route), setup on the broadcast, the 716 pins over 256 ps of slew that upsizing could not reach (registers and gates as drivers), the drop, and the spine jogs.
+
+An own probe of the drop, not the sign-off command's: OpenROAD's ``analyze_power_grid`` on this pass's global-route database with 75 mW on each partition and no other power, fed at the M7 pins as sign-off feeds them, read a worst drop of 142 mV (20%) on the top row of C01 under ``u_face0`` (y = 477.9 um, the ``control_C01`` fence's registers among its worst nodes), and 8.7 mV on average. The probe puts each partition's current where the solver finds the partition's supply pins, so it shows where the top's grid is weak at the partitions' edges, not what sign-off will read; the fifth pass's sign-off read 1.35%.

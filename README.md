@@ -6,7 +6,7 @@ Onshore-SGM is the omnidirectional semi-global stereo matcher of a robot depth c
 
 ![Routed sgm_top, 28 detailed-route violations marked at the partitions' east edges](runs/sgm_top_route.png)
 
-The design is **not signed off**. The partition `sgm_face` is signed off: its routed database and GDS pass the whole sign-off command (`SIGNOFF PASS`, commit 8490987). The top level `sgm_top` is routed to a GDS with 28 detailed-route violations left; flat timing of the whole block meets hold at the slow corner and misses it by up to 38.7 ps at the fast corner at the partitions' inputs, and misses setup on one configuration broadcast. See Status below.
+The design is **not signed off**. The partition `sgm_face` is signed off: its routed database and GDS pass the whole sign-off command (`SIGNOFF PASS`, commit 8490987, and again when rebuilt from synthesis at 72abccb). The top level `sgm_top` was last routed to a GDS in its fifth pass, with 28 detailed-route violations left; flat timing of that block meets hold at the slow corner and misses it by up to 38.7 ps at the fast corner at the partitions' inputs, and misses setup on one configuration broadcast. The sixth pass of the top reached detailed routing only. See Status below.
 
 ## Targets and measured results
 
@@ -14,8 +14,8 @@ Every figure names the commit and the run that produced it. Figures before the c
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, partition | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV | routed: setup +10.6 ps (SS), hold +5.7 ps (FF), every mode and corner | `signoff run --record` (full), runs/face_route.rst, 8490987 | met, signed off |
-| core clock, top | same | routed, on the partition views: setup -43.9 ps (SS, one endpoint), hold +25.4 ps (SS) and -30.5 ps (FF, 201 endpoints); flat timing of the routed block: setup -134.6 ps (SS, 3 `cfg_addr[1]` inputs), hold +19.5 ps (SS) and -38.7 ps (FF, 614 partition inputs) | `signoff run` and `make flat-timing`, fifth pass (c852bf8 to detailed route, 5a7195f after), runs/top_route.rst | open: FF hold at the partition inputs, the `cfg_addr` broadcast |
+| core clock, partition | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV | routed: setup +10.6 ps (SS), hold +5.7 ps (FF), every mode and corner | `signoff run --record` (full), runs/face_route.rst, 8490987; same figures rebuilt at 72abccb | met, signed off |
+| core clock, top | same | routed, on the partition views: setup -43.9 ps (SS, one endpoint), hold +25.4 ps (SS) and -30.5 ps (FF, 201 endpoints); flat timing of the routed block: setup -134.6 ps (SS, 3 `cfg_addr[1]` inputs), hold +19.5 ps (SS) and -38.7 ps (FF, 614 partition inputs) | `signoff run` and `make flat-timing`, fifth pass (c852bf8 to detailed route, 5a7195f after), runs/top_route.rst; sixth pass on its global route (fbe59be): setup -4.5 ps, hold +7.9 ps, +45.0 ps at FF on the partition inputs | open: FF hold at the partition inputs, the `cfg_addr` broadcast |
 | scan shift clock | 100 MHz, exclusive | partition routed: setup and hold pass at every corner in mode `shift` | `signoff run --record` (full), 8490987 | met for the partition |
 | port skew, clock slew, top | port registers within 55.6 ps of their mean, clock slew at most 60 ps | `clocks` passes every item on the routed top after the clock balance on extracted wires | `signoff run`, fifth pass (5a7195f) | met |
 | uncertainty | setup 33 ps, hold 8 ps | in every SDC; `sdc` passes at the partition | `signoff run`, 8490987 | met |
@@ -26,7 +26,7 @@ Every figure names the commit and the run that produced it. Figures before the c
 | SRAMs | 12 per partition, 72 in all | 12 per partition | netlist | met |
 | partition utilization | 40% at RTL freeze, at most 56% after the outline change | 39.7% of the routed partition (cells, taps and SRAMs over the core) | `scripts/check_floorplan.tcl`, 8490987 | met |
 | channels | at most 10 um | north margin 9.724 um, C01 and C12 9.996 um, south margin 9.984 um, spine 9.696 um, side margins 5.184 and 5.120 um | top floorplan, a55c281 | met |
-| channel load | about 80% of the adjusted tracks, no global-route overflow | global route after the tree overflows 2,303 (13,096 before the channel moves), on M6 where C01 crosses the spine and on M5 and M7 in the spine; detailed routing leaves 28 M6 shorts there | `flow/sgm_top/global_route.tcl`, fifth pass at c852bf8, runs/top_route.rst | open |
+| channel load | about 80% of the adjusted tracks, no global-route overflow | global route after the tree overflows 2,303 (13,096 before the channel moves), on M6 where C01 crosses the spine and on M5 and M7 in the spine; detailed routing leaves 28 M6 shorts there; the sixth pass overflows 1,261 (M6 1,031) and had 435 violations after 15 detailed-route passes, most in one spot of the north margin | `flow/sgm_top/global_route.tcl`, fifth pass at c852bf8, sixth pass at fbe59be, runs/top_route.rst | open |
 | SLVT share | at most 32% of cells | 20.6% of the routed partition (8,852 of 42,988 cells) | `scripts/vt_share.tcl`, 8490987 | met for the partition; top not counted |
 | static IR drop | 3% per rail (2% partition, 1% top) | partition: `ir` passes at 2%; top: 1.35% (VDD) and 1.34% (VSS) with the partitions' 75 mW each, worst at the partitions' supply nodes | `signoff run`, 8490987 and the fifth top pass (5a7195f) | partition met; top open |
 | layers | partitions M1-M6, top M1-M7 | partition routed on M1-M6, `routing` and `grid` pass | `signoff run`, 8490987 | met for the partition |
@@ -41,7 +41,8 @@ Open, each listed in `signoff/pending` with its figure:
 
 - The partition is signed off (8490987, runs/face_route.rst): setup +10.6 ps, hold +5.7 ps, 5,593 um2 of cells and 75.0 mW, with its figures in `runs/signoff.csv`. An ECO stage for the routed database was tried and withdrawn, because its reroute counted over 500,000 violations for a 68-cell change, for a cause not found (runs/face_route.rst).
 - The top is routed to a GDS (fifth pass: placement to detailed route at c852bf8, route ECO and finishing at 5a7195f, runs/top_route.rst). Its side pins now keep clear of the supply via pads, and the route ECO (`flow/sgm_top/route_eco.tcl`) balances the clock branches on extracted wires by the clock buffers' threshold voltage, because the balance on the global route came out up to 130 ps off once routed. A whole `signoff run` of it (all checks, 3,438 s of them in the DRC deck) ends `SIGNOFF FAIL`: 21 checks pass, `clocks` (port skew, clock slew), `structure` and `levels` among them, and it fails on slack (setup -43.9 ps on the `cfg_addr` broadcast to `u_face4`, hold -30.5 ps at FF on 201 partition inputs), slew on 368 pins (repair buffers fed by wires over the partition rows), the top's drop (1.35% against 1%), the 28 M6 shorts of the spine jogs (routing, LVS, and 18 M6 bend markers in DRC), and the scan links between partitions (crossings, constrained). Flat timing meets hold at SS (+19.5 ps, -73.0 ps before), misses it at FF by up to 38.7 ps (-108.1 ps before), and misses setup at three `cfg_addr[1]` inputs by up to 134.6 ps. The scan shift simulation passes on both levels' final netlists; the four-state simulation of the final netlists reads `scan_out` unknown after a reset in two of the four pixel phases (13 of 15 checks pass).
-- Commit caefd4f, after this top's placement, writes the partition views with `test_mode` free, which gives `scan_out` its arc for the scan links, and gates the top's `scan_out` with `test_mode` for the four-state run; no top run has used it yet, and it changes `flow/common/scan_stitch.tcl`, which the partition shares.
+- Commit caefd4f writes the partition views with `test_mode` free, which gives `scan_out` its arc for the scan links, and gates the top's `scan_out` with `test_mode` for the four-state run. With those views mode `func` timed the links out of the partitions as half-cycle paths of `clk`, so `constraints/sgm_top.func.sdc` declares the paths through `u_face*/scan_out*` false, and the four-state bench checks its reason: every partition's `scan_out` stays 0 while `test_mode` is low (16 of 16 on the RTL; it fails with one bit forced high).
+- The sixth pass of the top (synthesis to the clock tree at cc1dec0, global and detailed route at fbe59be, 8 threads, runs/top_route.rst) ran on the rebuilt partition's views. Its clock-tree stage now stitches and repairs in a session of its own (`flow/sgm_top/cts_repair.tcl`), because design repair after the stitch crashed in the tree builder's session. It fences the broadcast's last stage in C01, repairs hold on the global route with 43 ps of extra uncertainty at the partition pins, and upsizes drivers left with long wires by the channel moves. On its global route setup was -4.5 ps on one broadcast input and the fast corner's hold at the partition inputs +45.0 ps; its detailed route had 435 violations after 15 of 20 passes, most of them in one spot of the north margin that the broadcast crosses twice, because the catch-all fence left its inverters there; whether that detour overloads the spot is not shown yet. Commit 0523b7a fences those inverters beside their registers; no run has used it yet. The pass was stopped there, so it has no routed database, GDS or sign-off run.
 - The signed-off partition's database comes from 8490987. Rebuilt from its synthesized netlist on the flow scripts of caefd4f (a separate work tree, 6 threads), it routed with no violation and `signoff run signoff/sgm_face.toml` ended `SIGNOFF PASS` (27 checks) with the same figures: setup +10.6 ps, hold +5.7 ps, 5,592.8 um2 of cells, 75.0 mW, and `record` within 2% of `runs/signoff.csv`. In that work tree `lock` could not compare against the locked limits and was not applicable (runs/face_route.rst).
 - A partition rebuilt with its east-edge pins level with its neighbour's west-edge pins, which would remove the spine jogs, failed sign-off (setup -5.7 ps, hold -5.7 ps, port skew 72.8 ps) and was not taken (runs/face_route.rst).
 - Mutant survivors with an argument, not a proof, that no port changes: the up-left clock-gate reset term, two partition control bits, a selection clock-gate enable and three SRAM control bits (doc/verification.rst, Mutants that no run catches).
