@@ -31,6 +31,7 @@ FACE_CARRY_FROM ?= build/sgm_face/full/results/3_place.odb
 FACE_PLACE_INPUTS += flow/common/carry_over.py scripts/abacus.py $(FACE_CARRY_FROM)
 endif
 FACE_CTS_INPUTS = flow/sgm_face/backend.mk flow/common/sram_clock_detach.tcl flow/common/post_cts.tcl flow/common/clock_slew.tcl \
+	flow/common/port_register_skew.tcl \
 	flow/common/scan_stitch.tcl constraints/sgm_face.func.sdc
 FACE_ROUTE_INPUTS = flow/sgm_face/backend.mk flow/sgm_face/fastroute.tcl
 FACE_ROUTE_ECO_INPUTS = flow/sgm_face/backend.mk flow/sgm_face/fastroute.tcl flow/sgm_face/route_eco_extract.tcl \

@@ -162,10 +162,18 @@ repair_clock_nets
 # Buffer clock sinks whose slew is over the limit
 # Sign-off holds clock pins to 60 ps of slew at the typical corner, and the slow corner reads 1.4 to 1.5 times
 # the typical slew on these nets, so sinks over 75 ps at the slow corner get a buffer of their own.
+# A level may set CLOCK_SLEW_REPAIR_PS lower, where sign-off still read a sink over the limit.
 source flow/common/clock_slew.tcl
-set clock_slew_limit 75
+set clock_slew_limit [expr {[env_var_exists_and_non_empty CLOCK_SLEW_REPAIR_PS] ? $::env(CLOCK_SLEW_REPAIR_PS) : 75}]
 set clock_slew_group 20
 repair_clock_sink_slew $clock_slew_limit $clock_slew_group
+
+# Bring lagging port registers nearer the mean arrival
+# Only a level that sets PORT_SKEW_REPAIR_PS does this (flow/common/port_register_skew.tcl).
+if {[env_var_exists_and_non_empty PORT_SKEW_REPAIR_PS]} {
+    source flow/common/port_register_skew.tcl
+    repair_port_register_skew $::env(PORT_SKEW_REPAIR_PS)
+}
 
 # Read the port budgets again against the built tree
 set ::clock_tree_built 1

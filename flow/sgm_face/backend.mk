@@ -9,6 +9,12 @@ export PRE_CTS_TCL = flow/common/sram_clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/common/post_cts.tcl
 export SGM_SDC_FILE = constraints/sgm_face.func.sdc
+# Sign-off read one clock pin at 60.557 ps at the typical corner where the estimate had kept every sink under 75 ps
+# at the slow corner, so sinks over 70 ps get a buffer of their own.
+export CLOCK_SLEW_REPAIR_PS = 70
+# Port registers that lag the mean by more than 40 ps in the estimate get a clock buffer higher in the tree.
+# The estimate read u_left/u_exit/exit_valid 60 ps late where sign-off read 72.8 ps against 55.6 allowed.
+export PORT_SKEW_REPAIR_PS = 40
 # Sign-off read setup 14 ps and hold 12 ps worse on the routed, extracted partition than the flow did after
 # global routing (runs/face_route.rst). A hold margin of 20 ps ran out of buffers (RSZ-0060 at 8,732), so hold
 # takes 15 ps here and the routed database's last misses are left to the ECO stage.
@@ -31,6 +37,8 @@ export SKIP_REPORT_METRICS = 1
 # partition 4 to 6 ps worse (Onshore-SGM verification, section Flat timing).
 export ECO_SETUP_SLACK_MARGIN = 0
 export ECO_HOLD_SLACK_MARGIN = 4
+# Routed nets whose guides pass within this distance of a changed cell may be ripped up by the ECO route.
+export ECO_GUIDE_HALO_UM = 5
 
 # Finishing
 export GDS_ALLOW_EMPTY = fakeram.*

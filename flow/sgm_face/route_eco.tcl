@@ -126,22 +126,55 @@ foreach net [dict values $changed_nets] {
 }
 global_route -end_incremental
 
-# Keep guides only on the nets without wires
+# Keep guides on the new nets and on the routed nets around the changed cells
 # The detailed router takes every net with guides as a net to route: it assigns tracks to all of them and
 # lays those segments over the kept wires of the rest. The routed database still holds the guides of the
-# whole first route, so the kept nets lose theirs here.
+# whole first route, so most kept nets lose theirs here. A net that has no guides cannot be ripped up, and a
+# round that kept none around the new cells held at 265 M1 and M2 violations beside them, so the routed nets
+# whose guides come within ECO_GUIDE_HALO_UM of a changed cell keep theirs.
+set bin [ord::microns_to_dbu 10]
+set halo [ord::microns_to_dbu $::env(ECO_GUIDE_HALO_UM)]
+set near [dict create]
+foreach inst $changed_cells {
+    set box [$inst getBBox]
+    for {set x [expr {([$box xMin] - $halo) / $bin}]} {$x <= ([$box xMax] + $halo) / $bin} {incr x} {
+        for {set y [expr {([$box yMin] - $halo) / $bin}]} {$y <= ([$box yMax] + $halo) / $bin} {incr y} {
+            dict set near $x,$y 1
+        }
+    }
+}
 set unrouted 0
+set neighbours 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
-    if {[$net getWire] ne "NULL"} {
+    if {[$net getWire] eq "NULL"} {
+        if {[llength [$net getGuides]] > 0} {
+            incr unrouted
+        }
+        continue
+    }
+    set keep 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        for {set x [expr {[$box xMin] / $bin}]} {!$keep && $x <= [$box xMax] / $bin} {incr x} {
+            for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+                if {[dict exists $near $x,$y]} {
+                    set keep 1
+                    break
+                }
+            }
+        }
+        if {$keep} break
+    }
+    if {$keep} {
+        incr neighbours
+    } else {
         $net clearGuides
-    } elseif {[llength [$net getGuides]] > 0} {
-        incr unrouted
     }
 }
-utl::info FLW 998 "$unrouted nets keep their guides for the detailed route."
+utl::info FLW 998 "$unrouted nets without wires and $neighbours routed nets near the changed cells keep their guides."
 
 # Route the changed nets among the kept wires
 set route_args {}
