@@ -61,7 +61,7 @@ proc repair_port_register_skew {limit_ps} {
         lappend arrivals [list $inst $arrival [clock_gated $net]]
     }
     if {![llength $arrivals]} {
-        utl::error FLW 960 "No port register has a clock arrival."
+        utl::error FLW 924 "No port register has a clock arrival."
     }
     set sum 0.0
     foreach entry $arrivals {
@@ -145,15 +145,15 @@ proc repair_port_register_skew {limit_ps} {
             }
         }
         if {[lindex $best 1] eq {} || $worst - [lindex $best 0] < $limit_ps / 5.0} {
-            utl::warn FLW 961 [format "%s: %d port registers up to %.1f ps from the mean, no net above it brings them nearer." \
+            utl::warn FLW 925 [format "%s: %d port registers, up to %.1f ps from the mean, no net above it brings them nearer." \
                 $leaf_name [llength $members] $worst]
             continue
         }
-        utl::info FLW 962 [format "%s: %d port registers up to %.1f ps from the mean, %.1f ps on a buffer fed from %s." \
+        utl::info FLW 926 [format "%s: %d port registers, up to %.1f ps from the mean, %.1f ps on a buffer fed from %s." \
             $leaf_name [llength $members] $worst [lindex $best 0] [[lindex [lindex $best 1] 0] getName]]
         incr moved [llength $members]
     }
     estimate_parasitics -placement
-    utl::info FLW 963 [format "%d port registers on buffers of their own; mean arrival %.1f ps before." $moved $mean]
+    utl::info FLW 927 [format "%d port registers on buffers of their own; mean arrival %.1f ps before." $moved $mean]
     return $moved
 }
