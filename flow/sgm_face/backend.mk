@@ -37,8 +37,9 @@ export SKIP_REPORT_METRICS = 1
 # partition 4 to 6 ps worse (Onshore-SGM verification, section Flat timing).
 export ECO_SETUP_SLACK_MARGIN = 0
 export ECO_HOLD_SLACK_MARGIN = 4
-# Routed nets whose guides pass within this distance of a changed cell may be ripped up by the ECO route.
-export ECO_GUIDE_HALO_UM = 5
+# Every routed net keeps its guides, so that the ECO route may rip up any of them. With the guides kept only
+# within 5 um of the 37 changed cells of a trial (13,191 nets), the first pass ended with 381 violations.
+export ECO_GUIDE_HALO_UM = all
 
 # Finishing
 export GDS_ALLOW_EMPTY = fakeram.*

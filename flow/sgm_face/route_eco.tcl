@@ -131,11 +131,12 @@ global_route -end_incremental
 # lays those segments over the kept wires of the rest. The routed database still holds the guides of the
 # whole first route, so most kept nets lose theirs here. A net that has no guides cannot be ripped up, and a
 # round that kept none around the new cells held at 265 M1 and M2 violations beside them, so the routed nets
-# whose guides come within ECO_GUIDE_HALO_UM of a changed cell keep theirs.
+# whose guides come within ECO_GUIDE_HALO_UM of a changed cell keep theirs. With "all", every net keeps its
+# guides and the router starts from the kept wires of the whole design.
 set bin [ord::microns_to_dbu 10]
-set halo [ord::microns_to_dbu $::env(ECO_GUIDE_HALO_UM)]
 set near [dict create]
-foreach inst $changed_cells {
+foreach inst [expr {$::env(ECO_GUIDE_HALO_UM) eq "all" ? {} : $changed_cells}] {
+    set halo [ord::microns_to_dbu $::env(ECO_GUIDE_HALO_UM)]
     set box [$inst getBBox]
     for {set x [expr {([$box xMin] - $halo) / $bin}]} {$x <= ([$box xMax] + $halo) / $bin} {incr x} {
         for {set y [expr {([$box yMin] - $halo) / $bin}]} {$y <= ([$box yMax] + $halo) / $bin} {incr y} {
@@ -155,8 +156,8 @@ foreach net [$block getNets] {
         }
         continue
     }
-    set keep 0
-    foreach guide [$net getGuides] {
+    set keep [expr {$::env(ECO_GUIDE_HALO_UM) eq "all"}]
+    foreach guide [expr {$keep ? {} : [$net getGuides]}] {
         set box [$guide getBox]
         for {set x [expr {[$box xMin] / $bin}]} {!$keep && $x <= [$box xMax] / $bin} {incr x} {
             for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
@@ -200,3 +201,14 @@ check_placement
 
 orfs_write_db $output
 utl::info FLW 997 "ECO written to $output in [expr {[clock seconds] - $start}] s."
+
+# Report slack on the new wires
+# Extraction rewrites the wires in this session, so it runs only once the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_route_eco_after.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_route_eco_after.spef
+}
+report_worst_slack -max
+report_worst_slack -min

@@ -27,6 +27,16 @@ export TOP_GRT_REPAIR = 1
 # The stage fails on overflow; TOP_GRT_ALLOW_OVERFLOW = 1 lets a trial go on to the detailed router.
 export TOP_GRT_ALLOW_OVERFLOW ?= 0
 export DETAILED_ROUTE_END_ITERATION = 20
+
+# Route ECO
+# flow/sgm_top/route_eco_apply.tcl repairs on the extracted wires: slew and capacitance 20% below the limits, as
+# the global route's repair does, setup to 2 ps and hold to 5 ps at the fast corner, with at most 5% of the
+# instances added as hold buffers. Routed nets within 5 um of a changed cell may be ripped up.
+export ECO_SLEW_MARGIN = 20
+export ECO_SETUP_SLACK_MARGIN = 2
+export ECO_HOLD_SLACK_MARGIN = 5
+export ECO_MAX_HOLD_BUFFER_PERCENT = 5
+export ECO_GUIDE_HALO_UM = 5
 export SKIP_REPORT_METRICS = 1
 
 # Finishing

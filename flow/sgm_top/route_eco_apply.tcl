@@ -4,6 +4,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set start [clock seconds]
 
 # Rename as the analysis session did, so that its instance names apply
 source flow/sgm_top/unique_names.tcl
@@ -15,9 +17,228 @@ if {![file exists $swaps]} {
 }
 source $swaps
 
+# Read the extracted wires of the analysis session
+# The flavours share their cells' layout, so the wires that it extracted are still those of this database.
+set spef $::env(RESULTS_DIR)/5_3_route_eco.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+set setup_margin $::env(ECO_SETUP_SLACK_MARGIN)
+set hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# Record every cell's master and place, and every net's pins
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set nets_before [$net getName] [net_pins $net]
+    }
+}
+
+# Repair slew, capacitance and timing on the extracted wires
+# The global route's estimate kept 41 pins over 256 ps, and the routed, extracted wires had 381 over the 320 ps
+# limit, most of them partition inputs under their 200 ps budget at the end of M7 runs over a partition row.
+# Hold is repaired here on the extracted wires at the fast corner, in place of the uncertainty that the global
+# route adds at the partition pins.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source flow/sgm_top/route_layers.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source flow/sgm_top/channel_snap.tcl
+global_route -start_incremental
+set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(ECO_SLEW_MARGIN)
+repair_design_helper
+repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -max_buffer_percent $::env(ECO_MAX_HOLD_BUFFER_PERCENT)
+
+# Move the new and resized cells into the channels and legalize them alone
+# The others are locked first, so that the channel moves leave their routed places as they are.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+snap_to_channels "after the route ECO's repairs"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the cells and nets that changed
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 1] ne [lindex $now 1]
+        || [lindex [dict get $cells_before $name] 2] ne [lindex $now 2]
+        || [[[ord::get_db] findMaster [lindex [dict get $cells_before $name] 0]] getWidth] != [[$inst getMaster] getWidth]} {
+        lappend changed_cells $inst
+    }
+}
+set changed_nets [dict create]
+foreach inst $changed_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
+        dict set changed_nets $name $net
+    }
+}
+
+# Route the nets of the detailed route's last violations again
+# Their wires are dropped with the changed nets' ones, so that the router starts them afresh.
+set drc_nets 0
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    foreach name [regexp -all -inline {net:(\S+)} [read $handle]] {
+        if {[string match net:* $name]} continue
+        # The report escapes the brackets of a name that the database may hold either way
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
+            dict set changed_nets [$net getName] $net
+            incr drc_nets
+        }
+    }
+    close $handle
+}
+set report [open $::env(REPORTS_DIR)/5_3_route_eco_changes.rpt w]
+puts $report "# Cells and nets changed by flow/sgm_top/route_eco_apply.tcl, generated"
+foreach inst $changed_cells {
+    set name [$inst getName]
+    set was [expr {[dict exists $cells_before $name] ? [dict get $cells_before $name] : "new"}]
+    puts $report "$name: $was -> [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+}
+foreach name [lsort [dict keys $changed_nets]] {
+    puts $report "net $name"
+}
+close $report
+utl::info FLW 965 "[llength $changed_cells] cells new, resized or moved; [dict size $changed_nets] nets to reroute,\
+    $drc_nets of them for the detailed route's violations."
+
+# Drop the changed nets' wires and route them globally
+foreach net [dict values $changed_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
+source flow/sgm_top/route_layers_restore.tcl
+
+# Keep guides on the new nets and on the routed nets around the changed cells
+# As in the partition's ECO (flow/sgm_face/route_eco.tcl): a routed net without guides cannot be ripped up, and
+# one with guides is routed again in full.
+set bin [ord::microns_to_dbu 10]
+set near [dict create]
+foreach inst [expr {$::env(ECO_GUIDE_HALO_UM) eq "all" ? {} : $changed_cells}] {
+    set halo [ord::microns_to_dbu $::env(ECO_GUIDE_HALO_UM)]
+    set box [$inst getBBox]
+    for {set x [expr {([$box xMin] - $halo) / $bin}]} {$x <= ([$box xMax] + $halo) / $bin} {incr x} {
+        for {set y [expr {([$box yMin] - $halo) / $bin}]} {$y <= ([$box yMax] + $halo) / $bin} {incr y} {
+            dict set near $x,$y 1
+        }
+    }
+}
+set unrouted 0
+set neighbours 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        if {[llength [$net getGuides]] > 0} {
+            incr unrouted
+        }
+        continue
+    }
+    set keep [expr {$::env(ECO_GUIDE_HALO_UM) eq "all"}]
+    foreach guide [expr {$keep ? {} : [$net getGuides]}] {
+        set box [$guide getBox]
+        for {set x [expr {[$box xMin] / $bin}]} {!$keep && $x <= [$box xMax] / $bin} {incr x} {
+            for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+                if {[dict exists $near $x,$y]} {
+                    set keep 1
+                    break
+                }
+            }
+        }
+        if {$keep} break
+    }
+    if {$keep} {
+        incr neighbours
+    } else {
+        $net clearGuides
+    }
+}
+utl::info FLW 966 "$unrouted nets without wires and $neighbours routed nets near the changed cells keep their guides."
+
+# Route the changed nets among the kept wires
+set route_args {}
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_eco_drc.rpt -verbose 1 {*}$route_args
+set violations [detailed_route_num_drvs]
+if {![design_is_routed]} {
+    utl::error FLW 967 "The top's route ECO left unrouted nets."
+}
+utl::info FLW 972 "The top's route ECO left $violations detailed-route violations\
+    ($::env(REPORTS_DIR)/5_3_route_eco_drc.rpt), in [expr {[clock seconds] - $start}] s."
+
 # Place the fill, as the flow's fill step does
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
     filler_placement $::env(FILL_CELLS)
 }
+global_connect
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+
+# Report slack and slew on the new wires
+# Extraction rewrites the wires in this session, so it runs only once the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_3_route_eco_after.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_3_route_eco_after.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
