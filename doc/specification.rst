@@ -271,6 +271,8 @@ clock                  period       source
 
 ``clk`` and ``scan_clk`` enter at the north end of the spine, pass the scan clock mux and run south down the spine as a trunk, with an equal length of wire from the root to each gap, and from there along the channels and the side margins. Each branch ends in a buffer beside a partition's clock pin or in a tap that feeds one group of the top's registers (a channel or margin on one side of the spine), and the tree builder builds only below the taps. Each partition's ``clk`` pin is at the middle of its north edge, and in mode ``shift`` it carries the scan clock, so the partition's shift constraints create ``scan_clk`` on that pin. The top's tree is balanced to the latency that the partition views report, so the top's port registers, its spine registers and the partitions' port registers see the same mean arrival: delay buffers in front of each branch bring every partition pin to the latest one and every register group's mean to that arrival plus the mean of the view's shortest and longest clock tree path. The SRAM clock pins hang on the register tree, not on a separate macro tree.
 
+Inside the partition the tree builder clusters sinks by place, so a port register at the far edge can share a leaf whose input wire runs over 100 um from the branch above it. After the tree, a port register whose estimated arrival lags the mean of the port registers by more than 40 ps is clocked from a buffer of its own, placed beside the driver of one of the four nets above its leaf, the one that brings it nearest the mean (``flow/common/port_register_skew.tcl``). Only registers without a clock gate above them are moved, so no register changes its gating. Clock sinks whose estimated slew at the slow corner is over 70 ps get a buffer of their own near them, because sign-off holds clock pins to 60 ps at the typical corner.
+
 Full scan uses mux-D scan flops, and the kit's scan flops have no asynchronous reset, so every register has a synchronous reset or none. The only asynchronous-reset flops are the top's reset synchronizer. Each partition has eight chains, and the top's eight chains run through the six partitions and the top's own registers, with a lockup latch where a chain leaves a partition.
 
 Port budgets

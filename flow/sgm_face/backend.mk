@@ -37,8 +37,9 @@ export SKIP_REPORT_METRICS = 1
 # partition 4 to 6 ps worse (Onshore-SGM verification, section Flat timing).
 export ECO_SETUP_SLACK_MARGIN = 0
 export ECO_HOLD_SLACK_MARGIN = 4
-# Every routed net keeps its guides, so that the ECO route may rip up any of them. With the guides kept only
-# within 5 um of the 37 changed cells of a trial (13,191 nets), the first pass ended with 381 violations.
+# Every net is routed again from its guides. With the guides kept only within 5 um of the 37 changed cells of a
+# trial (13,191 nets), the first pass ended with 381 violations; with every guide and every wire kept, the
+# router went from 318 to 311 violations and stopped in its third pass on a pin without access (DRT-1231).
 export ECO_GUIDE_HALO_UM = all
 
 # Finishing

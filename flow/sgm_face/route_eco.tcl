@@ -132,7 +132,7 @@ global_route -end_incremental
 # whole first route, so most kept nets lose theirs here. A net that has no guides cannot be ripped up, and a
 # round that kept none around the new cells held at 265 M1 and M2 violations beside them, so the routed nets
 # whose guides come within ECO_GUIDE_HALO_UM of a changed cell keep theirs. With "all", every net keeps its
-# guides and the router starts from the kept wires of the whole design.
+# guides.
 set bin [ord::microns_to_dbu 10]
 set near [dict create]
 foreach inst [expr {$::env(ECO_GUIDE_HALO_UM) eq "all" ? {} : $changed_cells}] {
@@ -173,6 +173,17 @@ foreach net [$block getNets] {
         incr neighbours
     } else {
         $net clearGuides
+    }
+}
+
+# Route every net again with "all"
+# On the routed database the router stopped in its third pass with DRT-1231 on a scan enable pin of a cell that
+# the round had not touched, so with "all" every signal net loses its wires and keeps its guides.
+if {$::env(ECO_GUIDE_HALO_UM) eq "all"} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
 utl::info FLW 998 "$unrouted nets without wires and $neighbours routed nets near the changed cells keep their guides."

@@ -29,9 +29,15 @@ export TOP_GRT_ALLOW_OVERFLOW ?= 0
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # Route ECO
-# flow/sgm_top/route_eco_apply.tcl repairs on the extracted wires: slew and capacitance 20% below the limits, as
+# flow/sgm_top/route_eco.tcl gives clock buffers and the cells of hold misses new flavours; hold is mended to
+# 5 ps at the fast corner where a cell on the path keeps 30 ps of setup slack at the slow corner.
+export ECO_HOLD_SETUP_GUARD = 30
+# With ECO_REPAIR = 1, flow/sgm_top/route_eco_apply.tcl also repairs on the extracted wires: slew and capacitance 20% below the limits, as
 # the global route's repair does, setup to 2 ps and hold to 5 ps at the fast corner, with at most 5% of the
 # instances added as hold buffers. Routed nets within 5 um of a changed cell may be ripped up.
+# That round's incremental global route had not ended after 95 minutes on the eighth pass (898 cells, 1,780
+# nets, runs/top_route.rst), so it is off.
+export ECO_REPAIR = 0
 export ECO_SLEW_MARGIN = 20
 export ECO_SETUP_SLACK_MARGIN = 2
 export ECO_HOLD_SLACK_MARGIN = 5

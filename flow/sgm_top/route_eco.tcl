@@ -5,9 +5,9 @@
 # and drops the detailed router's patches, so a database written after it had 14,941 M2 minimum-area
 # violations that the router's own had not.
 #
-# Hold is not repaired here. A repair on extracted wires of the previous routed top added 3,199 buffers for the
-# fast corner, and the detailed route of the 5,317 nets that they touched counted 74,051 violations a tenth
-# of the way through its first pass (runs/top_route.rst).
+# Hold buffers are not added here, only flavours. A repair on extracted wires of the fifth pass added 3,199 buffers
+# for the fast corner, and the detailed route of the 5,317 nets that they touched counted 74,051 violations a
+# tenth of the way through its first pass (runs/top_route.rst).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -32,6 +32,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 source flow/sgm_top/clock_vt_balance.tcl
+
+# Mend the last hold misses at the fast corner by flavour
+source flow/sgm_top/hold_flavours.tcl
+repair_hold_flavours $::env(ECO_HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SETUP_GUARD)
 
 # Write the new flavours for the second session
 set swaps [open $::env(RESULTS_DIR)/5_3_clock_swaps.tcl w]

@@ -17,6 +17,17 @@ if {![file exists $swaps]} {
 }
 source $swaps
 
+# Keep the routed wires where the ECO gives flavours only
+# With ECO_REPAIR at 0 the round ends here, with the fill, as the flow's fill step does.
+if {!$::env(ECO_REPAIR)} {
+    if {[env_var_exists_and_non_empty FILL_CELLS]} {
+        filler_placement $::env(FILL_CELLS)
+    }
+    check_placement -verbose
+    orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+    exit
+}
+
 # Read the extracted wires of the analysis session
 # The flavours share their cells' layout, so the wires that it extracted are still those of this database.
 set spef $::env(RESULTS_DIR)/5_3_route_eco.spef
@@ -156,7 +167,7 @@ foreach net [dict values $changed_nets] {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental -allow_congestion -congestion_iterations $::env(TOP_GRT_PASSES) \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
 source flow/sgm_top/route_layers_restore.tcl
 
