@@ -30,8 +30,9 @@ export DETAILED_ROUTE_END_ITERATION = 20
 
 # Route ECO
 # flow/sgm_top/route_eco.tcl gives clock buffers and the cells of hold misses new flavours; hold is mended to
-# 5 ps at the fast corner where a cell on the path keeps 30 ps of setup slack at the slow corner.
-export ECO_HOLD_SETUP_GUARD = 30
+# 5 ps at the fast corner where a cell on the path keeps 15 ps of setup slack at the slow corner. With 30 ps,
+# 14 paths of the eighth pass kept no cell to change and hold stayed at -4.9 ps.
+export ECO_HOLD_SETUP_GUARD = 15
 # With ECO_REPAIR = 1, flow/sgm_top/route_eco_apply.tcl also repairs on the extracted wires: slew and capacitance 20% below the limits, as
 # the global route's repair does, setup to 2 ps and hold to 5 ps at the fast corner, with at most 5% of the
 # instances added as hold buffers. Routed nets within 5 um of a changed cell may be ripped up.

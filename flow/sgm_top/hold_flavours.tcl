@@ -3,7 +3,9 @@
 # Slow the data paths of hold misses at the fast corner by giving their LVT and SLVT cells the RVT flavour
 # The kit's flavours of a cell share one layout, so the routed wires stay as they are. On each path the cell
 # with the most setup slack at the slow corner changes, if that slack is at least setup_guard_ps, and each round
-# reads the paths again until none is under margin_ps.
+# reads the paths again until none is under margin_ps. The launching register may change, since a scan link
+# from one register's output to the next one's SI pin has no other cell, but the capturing one keeps its flavour,
+# whose hold time the check counts.
 proc repair_hold_flavours {margin_ps setup_guard_ps {rounds 8}} {
     set swapped [dict create]
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -11,15 +13,27 @@ proc repair_hold_flavours {margin_ps setup_guard_ps {rounds 8}} {
             -endpoint_path_count 1]
         if {![llength $paths]} break
         set changes 0
+        set chosen {}
+
+        # Read every path's pins first, since a slack query invalidates the paths found
+        set path_pins {}
         foreach path $paths {
-            set best {}
+            set pins {}
             foreach point [get_property $path points] {
-                set pin [get_property $point pin]
+                lappend pins [get_full_name [get_property $point pin]]
+            }
+            lappend path_pins $pins
+        }
+        foreach pins $path_pins {
+            set best {}
+            foreach pin_name [lrange $pins 0 end-1] {
+                set pin [get_pins -quiet $pin_name]
+                if {$pin eq ""} continue
                 set cell [get_cells -quiet -of_objects $pin]
                 if {$cell eq "" || [dict exists $swapped [get_full_name $cell]]} continue
                 set lib_cell [get_property $cell ref_name]
                 if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} $lib_cell -> base]} continue
-                if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $base]} continue
+                if {[regexp {^(ICG|DHL|DLL)} $base]} continue
                 set slower [get_lib_cells -quiet */${base}_ASAP7_75t_R]
                 if {$slower eq ""} continue
                 if {[catch {get_property $pin slack_max} setup_slack] || $setup_slack eq ""} continue
@@ -29,15 +43,23 @@ proc repair_hold_flavours {margin_ps setup_guard_ps {rounds 8}} {
                 }
             }
             if {$best ne ""} {
-                lassign $best - name master
-                replace_cell $name $master
-                dict set swapped $name $master
-                incr changes
+                lappend chosen $best
             }
+        }
+
+        # Change the cells once every path is read, since a change makes the paths found so far invalid
+        foreach best $chosen {
+            lassign $best - name master
+            if {[dict exists $swapped $name]} continue
+            replace_cell $name $master
+            dict set swapped $name $master
+            incr changes
         }
         utl::info FLW 928 "Hold flavours, round $round: [llength $paths] paths under $margin_ps ps, $changes cells to RVT."
         if {!$changes} break
     }
+    report_checks -path_delay min -slack_max $margin_ps -group_path_count 20 -format end
     report_worst_slack -min
+    report_worst_slack -max
     return [dict size $swapped]
 }

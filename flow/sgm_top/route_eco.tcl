@@ -49,4 +49,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 close $swaps
-utl::info FLW 973 "Wrote $count new clock buffer flavours to $::env(RESULTS_DIR)/5_3_clock_swaps.tcl."
+utl::info FLW 973 "Wrote $count new flavours of clock buffers and hold path cells to $::env(RESULTS_DIR)/5_3_clock_swaps.tcl."
