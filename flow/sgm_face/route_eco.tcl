@@ -196,10 +196,48 @@ append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt -verbose 1 {*}$route_args
+set drc_report $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt
+log_cmd detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
 set violations [detailed_route_num_drvs]
+
+# Route the nets of the last violations again, alone
+# The full ECO route of the rebuilt partition held one M2 spacing marker between an SRAM and its output net for
+# 40 passes. Each round drops the wires of the nets named in the report and routes only those, among the others'
+# kept wires.
+set cleanup_rounds 3
+for {set round 1} {$violations > 0 && $round <= $cleanup_rounds} {incr round} {
+    set handle [open $drc_report]
+    set text [read $handle]
+    close $handle
+    set marked [dict create]
+    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set marked [$net getName] $net
+        }
+    }
+    if {![dict size $marked]} break
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        if {[dict exists $marked [$net getName]]} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        } else {
+            $net clearGuides
+        }
+    }
+    utl::info FLW 989 "Clean-up round $round: $violations violations, [dict size $marked] nets routed again."
+    file rename -force $drc_report $::env(REPORTS_DIR)/5_4_route_eco_drc_$round.rpt
+    log_cmd detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
+    set violations [detailed_route_num_drvs]
+}
 if {$violations > 0} {
-    utl::error FLW 994 "The ECO's detailed route left $violations violations ($::env(REPORTS_DIR)/5_4_route_eco_drc.rpt)."
+    orfs_write_db $::env(RESULTS_DIR)/5_4_route_eco_failed.odb
+    utl::error FLW 994 "The ECO's detailed route left $violations violations ($drc_report)."
 }
 if {![design_is_routed]} {
     utl::error FLW 995 "The ECO left unrouted nets."
