@@ -301,3 +301,31 @@ On the signed-off database the stage changes nothing. ``make final REV=eco NUM_C
 The forced round does not route clean yet. From the third pass on, the router held at 265 violations, all on M1 and M2, and it was stopped in its 16th pass (60 min in all), so no database, DRC report or after-ECO extraction of it exists, and the after-ECO slack with extracted wires was not measured. Spacing on M1 cannot be mended by the router, so the likely cause is the placement of the new cells. The flow's global route step legalizes with ``set_placement_padding -global`` of ``CELL_PAD_IN_SITES_DETAIL_PLACEMENT`` sites, and the ECO session sets no padding, so its hold buffers can abut their neighbours. That is not checked yet. A round that fails like this stops the stage with ``FLW-0994``, so finishing never takes its database, but that error has not yet been seen on a finished round.
 
 Note that the detailed route of an ECO costs as much memory as the full route (about 24 GB at 4 threads), because the router visits the whole die in every pass, so it must not run beside another route of this size.
+
+Rebuild with the port register repair and the full ECO route
+------------------------------------------------------------
+
+The level-pin partition's port skew miss came from the tree, not from the pins. ``u_left/u_exit/exit_valid`` stands at the south edge beside its pin, on ``clkbuf_leaf_49_clk_regs``, whose own buffer is 3 um from it; that buffer's input wire from ``wire9507`` runs about 120 um across the band, so the leaf's output came 98 ps after the net above it in the estimate after the tree::
+
+   clkbuf_leaf_49_clk_regs   BUFx12_ASAP7_75t_L   at (109.2, 5.9)   out 504.2 ps, 8 sinks
+   wire9507                  BUFx16f_ASAP7_75t_SL at (63.0, 79.4)   out 405.7 ps, 7 sinks
+   wire8992                  BUFx16f_ASAP7_75t_SL at (79.2, 92.1)   out 379.9 ps, 4 sinks
+
+The estimate put the register 60 ps after the mean of the 710 port registers (sign-off 72.8 ps) and the configuration registers of ``u_control`` 52 ps after it. No ungated leaf within 40 um of the register was nearer the mean, so moving it to another leaf could not help. ``flow/common/port_register_skew.tcl`` now runs in the tree stage (``PORT_SKEW_REPAIR_PS = 40``): each group of lagging port registers on one leaf gets a clock buffer of its own beside the driver of one of the four nets above the leaf, the one that brings the group nearest the mean in the estimate. The clock sink slew repair starts at 70 ps instead of 75 ps (``CLOCK_SLEW_REPAIR_PS``), for the one pin that sign-off read at 60.557 ps at TT.
+
+``make final`` (8 threads) rebuilt the partition from synthesis at commit 7283214. The tree stage moved 16 port registers onto four buffers::
+
+   [INFO FLW-0926] clknet_leaf_19_clk_regs: 12 port registers, up to 62.9 ps from the mean, 25.2 ps on a buffer fed from net9262.
+   [INFO FLW-0926] clknet_leaf_50_clk_regs: 1 port registers, up to 89.6 ps from the mean, 10.6 ps on a buffer fed from net9261.
+   [INFO FLW-0927] 16 port registers on buffers of their own; mean arrival 438.8 ps before.
+
+and added 7,915 hold buffers (setup +20.6 ps, hold -4.8 ps in the estimate afterwards); the global route added 704 more and ended without overflow; the detailed route went from 12,022 violations to 1,857, 1,305, 44, 2, 2 and 0 (32.7 min, 25.3 GB). The route ECO's extraction then read setup +10.02 ps and hold -29.33 ps at FF, and its repair added 11 hold buffers (``RSZ-0064``: not every endpoint reached the 4 ps margin).
+
+Two ways of routing the ECO's changes among the kept wires failed first:
+
+- Guides kept only within 5 um of the changed cells (13,191 nets, a forced round on the earlier level-pin database): the first pass ended with 381 violations, against 412 without any neighbour's guides. It was stopped in its second pass, to free memory for the rebuild.
+- Every guide and every wire kept (46,300 nets): 318 and 311 violations after the first two passes, then ``DRT-1231`` on ``u_cost/history[132]`` SE, a pin of a cell that the round had not touched, as the kit's notes on ECOs describe.
+
+The stage therefore routes every net again from its guides (``ECO_GUIDE_HALO_UM = all``). That route went from 11,821 violations to 38 in four passes and then held one M2 spacing marker between ``u_row_ul/u_ram_hi/u_ram`` and its output net ``u_row_ul/read_high[26]`` for 40 passes, so the stage failed with ``FLW-0994`` and no database. It now routes the nets of the last violations again, alone, up to three times, and writes a failed round's database as ``5_4_route_eco_failed.odb``.
+
+Note that the tree and route stages of this build ran at commit 7283214 and the route ECO at the commit named below. The commits between them changed only the route ECO's settings in ``flow/sgm_face/backend.mk``, which the tree and route stage stamps also hash, so those two stamps were rewritten by hand instead of running the two stages again (45 minutes). A clean checkout rebuilds them.
