@@ -3,11 +3,13 @@
 # Slow the data paths of hold misses at the fast corner by giving their LVT and SLVT cells the RVT flavour
 # The kit's flavours of a cell share one layout, so the routed wires stay as they are. On each path the cell
 # with the most setup slack at the slow corner changes, if that slack is at least setup_guard_ps, and each round
-# reads the paths again until none is under margin_ps. The launching register may change, since a scan link
-# from one register's output to the next one's SI pin has no other cell, but the capturing one keeps its flavour,
-# whose hold time the check counts.
+# reads the paths again until none is under margin_ps. Registers keep their flavour: with the launching
+# registers of scan links changed to RVT as well, the eighth pass's worst setup slack fell to -1,577 ps in the
+# same session (runs/top_route.rst). A round that makes the worst setup slack at the slow corner worse than
+# before the repair, or than zero, is undone and ends the repair.
 proc repair_hold_flavours {margin_ps setup_guard_ps {rounds 8}} {
     set swapped [dict create]
+    set setup_before [sta::worst_slack -max]
     for {set round 1} {$round <= $rounds} {incr round} {
         set paths [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 1000 \
             -endpoint_path_count 1]
@@ -33,7 +35,7 @@ proc repair_hold_flavours {margin_ps setup_guard_ps {rounds 8}} {
                 if {$cell eq "" || [dict exists $swapped [get_full_name $cell]]} continue
                 set lib_cell [get_property $cell ref_name]
                 if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} $lib_cell -> base]} continue
-                if {[regexp {^(ICG|DHL|DLL)} $base]} continue
+                if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $base]} continue
                 set slower [get_lib_cells -quiet */${base}_ASAP7_75t_R]
                 if {$slower eq ""} continue
                 if {[catch {get_property $pin slack_max} setup_slack] || $setup_slack eq ""} continue
@@ -48,12 +50,23 @@ proc repair_hold_flavours {margin_ps setup_guard_ps {rounds 8}} {
         }
 
         # Change the cells once every path is read, since a change makes the paths found so far invalid
+        set undo {}
         foreach best $chosen {
             lassign $best - name master
             if {[dict exists $swapped $name]} continue
+            lappend undo [list $name [get_property [get_cells $name] ref_name]]
             replace_cell $name $master
             dict set swapped $name $master
             incr changes
+        }
+        set setup_now [sta::worst_slack -max]
+        if {$setup_now < min($setup_before, 0.0)} {
+            foreach entry $undo {
+                replace_cell {*}$entry
+                dict unset swapped [lindex $entry 0]
+            }
+            utl::warn FLW 929 [format "Hold flavours, round %d: setup fell to %.2f ps, the round is undone." $round $setup_now]
+            break
         }
         utl::info FLW 928 "Hold flavours, round $round: [llength $paths] paths under $margin_ps ps, $changes cells to RVT."
         if {!$changes} break
