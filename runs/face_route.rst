@@ -328,4 +328,6 @@ Two ways of routing the ECO's changes among the kept wires failed first:
 
 The stage therefore routes every net again from its guides (``ECO_GUIDE_HALO_UM = all``). That route went from 11,821 violations to 38 in four passes and then held one M2 spacing marker between ``u_row_ul/u_ram_hi/u_ram`` and its output net ``u_row_ul/read_high[26]`` for 40 passes, so the stage failed with ``FLW-0994`` and no database. It now routes the nets of the last violations again, alone, up to three times, and writes a failed round's database as ``5_4_route_eco_failed.odb``.
 
-Note that the tree and route stages of this build ran at commit 7283214 and the route ECO at the commit named below. The commits between them changed only the route ECO's settings in ``flow/sgm_face/backend.mk``, which the tree and route stage stamps also hash, so those two stamps were rewritten by hand instead of running the two stages again (45 minutes). A clean checkout rebuilds them.
+Note that the tree and route stages of this build ran at commit 7283214 and the route ECO at commits 25a87e7 and 0ef1a58. The commits between them changed the route ECO's script and its settings in ``flow/sgm_face/backend.mk``, a file that the tree and route stage stamps also hash, so those two stamps were rewritten by hand instead of running the two stages again (45 minutes). A clean checkout rebuilds them.
+
+The rerun with the clean-up rounds (the stage of commit 0ef1a58, with the same repair of 11 hold buffers) went from 11,821 violations to 1 again, and each of the three rounds that routed ``u_row_ul/read_high[26]`` alone, among the kept wires, ended with the same marker at (113.027, 144.522) um on M2; each round still visits the whole die (about 20 minutes a round). The stage wrote ``5_4_route_eco_failed.odb`` and stopped with ``FLW-0994``. A one-off session that put a 0.3 um M2 obstruction over the marker and routed the net again counted 311 violations after its first pass, because the obstruction covered kept wires of nets without guides, and was stopped. No change in this stage has yet moved the marker. The next attempts are to leave the guides of the nets within a few microns of a marker in place for the clean-up rounds, or to reroute the ECO's changed nets with the first route's wires kept and only its neighbours' guides, as on the first trial.
