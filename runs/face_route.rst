@@ -331,3 +331,47 @@ The stage therefore routes every net again from its guides (``ECO_GUIDE_HALO_UM 
 Note that the tree and route stages of this build ran at commit 7283214 and the route ECO at commits 25a87e7 and 0ef1a58. The commits between them changed the route ECO's script and its settings in ``flow/sgm_face/backend.mk``, a file that the tree and route stage stamps also hash, so those two stamps were rewritten by hand instead of running the two stages again (45 minutes). A clean checkout rebuilds them.
 
 The rerun with the clean-up rounds (the stage of commit 0ef1a58, with the same repair of 11 hold buffers) went from 11,821 violations to 1 again, and each of the three rounds that routed ``u_row_ul/read_high[26]`` alone, among the kept wires, ended with the same marker at (113.027, 144.522) um on M2; each round still visits the whole die (about 20 minutes a round). The stage wrote ``5_4_route_eco_failed.odb`` and stopped with ``FLW-0994``. A one-off session that put a 0.3 um M2 obstruction over the marker and routed the net again counted 311 violations after its first pass, because the obstruction covered kept wires of nets without guides, and was stopped. No change in this stage has yet moved the marker. The next attempts are to leave the guides of the nets within a few microns of a marker in place for the clean-up rounds, or to reroute the ECO's changed nets with the first route's wires kept and only its neighbours' guides, as on the first trial.
+
+Sign-off of the ECO's last database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To measure the repairs, the ECO's failed round (``5_4_route_eco_failed.odb``, with its one router marker and without filler cells, since the stage stops before the fill) was finished to a GDS by the flow's own finishing steps, its views were written, and ``signoff run signoff/sgm_face.toml -j 12`` ran on it (``build/signoff/sgm_face`` of the work tree, 30 minutes). This database is not a sign-off candidate::
+
+   OPEN  slack        34 of 36 items passed
+         fail hold/func/FF: -0.023138 ns (at least 0), rst_n to u_control/reset$_DFF_P_/D; 4 of 11330 endpoints miss, by 0.06383 ns in all
+   FAIL  lvs          6 of 7 items passed
+         fail wells: 11684 n-wells reach no tap (fill every row): 119.799,90.18 um, ...
+   OPEN  clocks       7 of 10 items passed
+         fail port_skew/func/SS/clk: 0.090797 ns (at most 0.05555), u_control/cfg_valid_q$_SDFF_PP0_/CLK at 0.4695, mean 0.3787; 11 of 721 port registers over
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   figures: synth_cells=33536 die_area_um2=53784 cell_area_um2=5770.3 power_mw=75.248 setup_slack_ns=0.015826 hold_slack_ns=-0.023138
+   SIGNOFF FAIL sgm_face (not signed off): 25 passed; failed: lvs, record; open: slack, clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - level-pin partition (9a7d06a)
+     - rebuilt partition, ECO's last database
+   * - setup at SS
+     - -5.7 ps at 1 endpoint
+     - +15.8 ps
+   * - hold at FF
+     - -5.7 ps at 17 SRAM inputs
+     - -23.1 ps at 4 endpoints (``rst_n`` to ``u_control/reset``)
+   * - port skew
+     - 72.8 ps (2 registers over 55.6)
+     - 90.8 ps (11 over at SS)
+   * - clock pin slew at TT
+     - 60.557 ps (1 pin over 60)
+     - passes
+   * - routing, drc
+     - pass
+     - pass (the router's one M2 marker is not a sign-off marker)
+   * - wells
+     - pass
+     - 11,684 n-wells without a tap (no filler cells in this database)
+
+The setup miss, the SRAM hold misses and the clock pin slew are closed. The port register repair closed ``exit_valid`` (not among the 11) but made the configuration registers of ``u_control`` worse: the tree stage estimated them 62.9 ps late and moved their 12 registers onto a buffer beside the driver of ``net9262``, where its estimate (the tree's M5 clock wire values) read 25.2 ps; sign-off reads ``u_control/cfg_valid_q`` 90.8 ps after the mean. The buffer stands far from its registers, so the repair's estimate of that long clock wire is wrong by about 65 ps. The hold miss from ``rst_n`` to ``u_control/reset`` has the same cause: the input's hold is counted from the mean arrival, and the capturing register is clocked about 90 ps after it. The next attempt places the group's buffer beside the registers and judges the trial on the global route's wires, or leaves a group in place where the buffer would stand more than a leaf's diameter from it. The die area, 53,784 um2, is within the 54,000 um2 goal.

@@ -226,3 +226,13 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 45 (38 M6 shorts, 7 V6 cut spacing)
      - 4,392.2 um2 of the top's cells, 6,506 hold buffers after the tree, 1,126 channel repeaters
      - top_route.rst
+   * - sgm_face rebuilt with the port register repair and the full ECO route
+     - 7283214 to the detailed route, route ECO at 25a87e7 and 0ef1a58
+     - route ECO (stopped with one marker), then finishing and sign-off of that database
+     - +10.0 extracted before the ECO
+     - 0
+     - -29.3 at FF on 10 endpoints before the ECO's 11 hold buffers
+     - 0
+     - 0 after the first route; 1 after the ECO's route (M2 spacing at an SRAM)
+     - 7,915 hold buffers after the tree, 704 at global route
+     - face_route.rst
