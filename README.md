@@ -4,7 +4,7 @@ Onshore-SGM is the omnidirectional semi-global stereo matcher of a robot depth c
 
 ![Routed sgm_top, eighth pass: six partitions, the seam buses on M7 over them](runs/sgm_top_route.png)
 
-The design is **not signed off**. The top's eighth pass is routed to a GDS with setup met at every corner and its static drop within its share, but it still has 45 route violations and slew misses, and the partition that it uses (east-edge pins level with the neighbour's west-edge pins) missed its own sign-off by 5.7 ps and one port register's skew. That partition has been rebuilt with a repair of the port registers' clock in the tree stage and a route ECO that routes every net again after its repairs; the ECO's route holds one M2 spacing marker at an SRAM, so the rebuilt partition has no final database yet (runs/face_route.rst). Revision `short` has its partition placed and its clock tree built, and nothing further.
+The design is **not signed off**. The top's eighth pass is routed to a GDS with setup met at every corner and its static drop within its share, but it still has 45 route violations and slew misses, and the partition that it uses (east-edge pins level with the neighbour's west-edge pins) missed its own sign-off by 5.7 ps and one port register's skew. That partition has been rebuilt with a repair of the port registers' clock in the tree stage and a route ECO on extracted wires. Sign-off of the ECO's last database meets setup, slew, routing, DRC and IR, but misses port skew (90.8 ps) and hold (-23.1 ps) at the configuration registers that the repair moved, and that database has no filler cells because the ECO's route stops on one router marker (runs/face_route.rst). Revision `short` has its partition placed and its clock tree built, and nothing further.
 
 ## Targets and measured results
 
@@ -12,12 +12,12 @@ Revision `full`. Every figure names its run and commit; routed figures come from
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, partition | 900 MHz at SS, 0.63 V, 100 C, 5% OCV | level-pin partition: setup -5.7 ps (one endpoint), hold -5.7 ps at FF (17 SRAM inputs); signed-off partition: +10.6 / +5.7 ps | `signoff run signoff/sgm_face.toml`, level pins at 9a7d06a (runs/face_route.rst); 8490987 and 72abccb | open |
+| core clock, partition | 900 MHz at SS, 0.63 V, 100 C, 5% OCV | rebuilt partition, ECO's last database: setup +15.8 ps, hold -23.1 ps at FF (4 endpoints from `rst_n` to `u_control/reset`); level-pin partition: -5.7 / -5.7 ps | `signoff run signoff/sgm_face.toml` on the rebuild, 0ef1a58 (runs/face_route.rst) | open: hold |
 | core clock, top | same | setup +1.3 ps at SS, hold -12.7 ps at FF on 2 scan inputs, on the partition views | `signoff run` of the eighth pass, 921cc19 (runs/top_route.rst) | open: hold |
 | flat timing | same, across both levels | eighth pass: setup -5.7 ps at SS (the partition's own miss), hold -12.7 ps at FF (the top's own scan input; `u_face0`'s input registers -12.0 ps, seen only here); the views agree with flat timing on the worst paths | `make flat-timing` on the eighth pass, 25a87e7 (runs/top_route.rst) | open |
 | scan shift clock | 100 MHz, exclusive | top and partition: setup and hold pass in mode `shift` except the two FF hold misses above | same runs | open with the top's hold |
 | scan chains, reset | every chain shifts; no control output unknown after reset | eighth pass's final netlists: `make scan-shift-top` passes (8 chains of 4,313 to 4,320 flops, 2,611 s), `make four-state-netlist` passes 15 of 15 (1,296 s) | 25a87e7 (runs/top_route.rst) | met on the eighth pass; not run on the rebuilt partition |
-| port skew, clock slew | within 55.6 ps of the mean, 60 ps | top: `clocks` passes; level-pin partition: 72.8 ps at one exit register, one pin at 60.6 ps | same runs | open at the partition |
+| port skew, clock slew | within 55.6 ps of the mean, 60 ps | top: `clocks` passes; rebuilt partition: clock pin slew passes, port skew 90.8 ps at `u_control`'s moved registers (72.8 ps at `exit_valid` before, now closed) | same runs | open at the partition |
 | slew, capacitance | Liberty limits (320 ps) | top: 381 pins over at SS (41 on the global route's estimate); partition passes | same runs | open at the top |
 | static IR drop | 1.2% partition, 1.8% top, 3% together | partition 0.711%, top 1.387%, 2.098% together at the partition pins | same runs; `scripts/ir_sum.py` on both reports | met |
 | routing, LVS | no violation | top: 45 (38 M6 shorts, 7 V6) and one LVS short; partition: none | same runs | open at the top |
