@@ -55,3 +55,16 @@ Note that the flow's route stage does not apply ``flow/sgm_face/fastroute.tcl``.
 Revision ``full`` was rebuilt on the changed ``config.mk`` and ``pins.tcl`` through pin placement (``make floorplan REV=full NUM_CORES=4``, then ``3_1`` and ``3_2``). Its netlist, its floorplan written as DEF, and its pin placement script are identical to those of the signed-off build.
 
 Not run: detailed placement, the clock tree and routing of revision ``short``, its timing at the fast corner and in mode ``shift``, and the top of revision ``short``.
+
+Carry-over of the rebuilt placement
+-----------------------------------
+
+``make cts REV=short`` (8 threads, commit 11f4205) carried over the placement of the rebuilt revision ``full`` (the port register repair's build, runs/face_route.rst) and built its clock tree::
+
+   [INFO CARRY] legalized 34614 cells in 2970 rows against 7636 blockages in 0.6 s
+   [INFO CARRY] displacement by legalization (mapped to legal): mean 0.103 um, max 2.919 um, 22984 of 34614 cells moved
+   [INFO CARRY] displacement from revision full: mean 8.914 um, max 19.445 um, 28505 of 34614 cells moved
+   [INFO CARRY] check_placement passed
+   [INFO FLW-0927] 16 port registers on buffers of their own; mean arrival 418.4 ps before.
+
+After the tree's repairs the estimate read setup +20.7 ps and hold +0.2 ps. The short partition has not been routed: its detailed route needs about 25 GB, which could not run beside the full partition's ECO route, and the port register repair that it also carries moved ``u_control``'s registers in the way that failed sign-off in revision ``full``.
