@@ -324,7 +324,7 @@ and added 7,915 hold buffers (setup +20.6 ps, hold -4.8 ps in the estimate after
 Two ways of routing the ECO's changes among the kept wires failed first:
 
 - Guides kept only within 5 um of the changed cells (13,191 nets, a forced round on the earlier level-pin database): the first pass ended with 381 violations, against 412 without any neighbour's guides. It was stopped in its second pass, to free memory for the rebuild.
-- Every guide and every wire kept (46,300 nets): 318 and 311 violations after the first two passes, then ``DRT-1231`` on ``u_cost/history[132]`` SE, a pin of a cell that the round had not touched, as the kit's notes on ECOs describe.
+- Every guide and every wire kept (46,300 nets): 318 and 311 violations after the first two passes, then ``DRT-1231`` on ``u_cost/history[132]`` SE, a pin of a cell that the round had not touched, as the sign-off command's notes on closing describe for ASAP7.
 
 The stage therefore routes every net again from its guides (``ECO_GUIDE_HALO_UM = all``). That route went from 11,821 violations to 38 in four passes and then held one M2 spacing marker between ``u_row_ul/u_ram_hi/u_ram`` and its output net ``u_row_ul/read_high[26]`` for 40 passes, so the stage failed with ``FLW-0994`` and no database. It now routes the nets of the last violations again, alone, up to three times, and writes a failed round's database as ``5_4_route_eco_failed.odb``.
 
