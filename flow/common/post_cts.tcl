@@ -197,6 +197,10 @@ repair_clock_nets
 if {[repair_clock_sink_slew $clock_slew_limit $clock_slew_group]} {
     repair_timing_helper {*}$::repair_timing_args
 }
+# The repairs since the first port register round can move port registers from the mean again.
+if {[env_var_exists_and_non_empty PORT_SKEW_REPAIR_PS] && [repair_port_register_skew $::env(PORT_SKEW_REPAIR_PS)]} {
+    repair_timing_helper {*}$::repair_timing_args
+}
 run_pre_legalize
 detailed_placement
 check_placement -verbose

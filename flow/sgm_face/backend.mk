@@ -12,9 +12,11 @@ export SGM_SDC_FILE = constraints/sgm_face.func.sdc
 # Sign-off read one clock pin at 60.557 ps at the typical corner where the estimate had kept every sink under 75 ps
 # at the slow corner, so sinks over 70 ps get a buffer of their own.
 export CLOCK_SLEW_REPAIR_PS = 70
-# Port registers that lag the mean by more than 40 ps in the estimate get a clock buffer higher in the tree.
-# The estimate read u_left/u_exit/exit_valid 60 ps late where sign-off read 72.8 ps against 55.6 allowed.
-export PORT_SKEW_REPAIR_PS = 40
+# Port registers more than 25 ps from the mean arrival of all clock sinks in the estimate get a clock buffer of
+# their own. On the rebuilt partition the tree's M5 estimate read the worst port registers 58.9 ps from that mean
+# where the extracted wires read 97.6 ps (u_control/cfg_valid_q, behind a long mid-tree net), and 46.6 ps early
+# where they read 69.3 ps; sign-off allows 55.6 ps, so the estimate must stay under about a third of it less.
+export PORT_SKEW_REPAIR_PS = 25
 # Sign-off read setup 14 ps and hold 12 ps worse on the routed, extracted partition than the flow did after
 # global routing (runs/face_route.rst). A hold margin of 20 ps ran out of buffers (RSZ-0060 at 8,732), so hold
 # takes 15 ps here and the routed database's last misses are left to the ECO stage.
