@@ -202,8 +202,8 @@ set violations [detailed_route_num_drvs]
 
 # Route the nets of the last violations again, alone
 # The full ECO route of the rebuilt partition held one M2 spacing marker between an SRAM and its output net for
-# 40 passes. Each round drops the wires of the nets named in the report and routes only those, among the others'
-# kept wires.
+# 40 passes. Each round drops the wires of the nets named in the report and of the pins of the instances named
+# within 2 um of a marker, and routes only those, among the others' kept wires.
 set cleanup_rounds 3
 for {set round 1} {$violations > 0 && $round <= $cleanup_rounds} {incr round} {
     set handle [open $drc_report]
@@ -217,6 +217,30 @@ for {set round 1} {$violations > 0 && $round <= $cleanup_rounds} {incr round} {
         }
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set marked [$net getName] $net
+        }
+    }
+    # The nets of an instance's pins near a marker go too, so that the router can choose the pins' access again.
+    # Routed alone among its neighbours' kept wires, the SRAM output net above came back to the same spot in each
+    # of three rounds.
+    set reach [ord::microns_to_dbu 2.0]
+    foreach {- sources x0 y0 x1 y1} [regexp -all -inline \
+            {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        lassign [lmap v [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $v}] x0 y0 x1 y1
+        foreach {- name} [regexp -all -inline {inst:(\S+)} $sources] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $name]]
+            }
+            if {$inst eq "NULL"} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                set box [$iterm getBBox]
+                if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach
+                    && [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
+                    dict set marked [$net getName] $net
+                }
+            }
         }
     }
     if {![dict size $marked]} break
