@@ -146,6 +146,17 @@ $(FACE_WORK)/place.png: $(FACE_RESULTS)/3_place.odb flow/sgm_face/report_place.t
 # Hand-off views, pin comparison and port timing
 -include flow/common/handoff.mk
 
+# Hold buffers by endpoint class, on each level's final database
+.PHONY: hold-classes
+hold-classes:
+	@for level in sgm_face sgm_top; do \
+		db=build/$$level/$(REV)/results/6_final.odb; \
+		test -f $$db || { echo "hold-classes: no database $$db"; exit 1; }; \
+		HOLD_DB=$$db HOLD_REPORT=build/$$level/$(REV)/reports/hold_classes.rpt \
+			openroad -exit -no_init -threads 1 -no_splash flow/common/hold_buffer_classes.tcl || exit 1; \
+		cat build/$$level/$(REV)/reports/hold_classes.rpt; \
+	done
+
 # Partition views for the top
 views: final
 	$(MAKE) --no-print-directory top-abstract-face REV=$(REV)
