@@ -254,7 +254,7 @@ Planned size
    other                             983      left-path wrapper, partition glue, clock gates
    ================================= ======== ==================================================
 
-   The three lane datapaths alone take 21,160 cells. Layout adds cells that synthesis does not count: the routed partition of commit 72abccb holds 42,988 cells, of which 31,476 come from synthesis (after repair has resized and merged some), 7,372 are hold buffers and 4,140 are repair, clock and scan buffers. Its 5,593 um2 of cells give 39.7% utilization in the planned outline. The corrected plan is therefore 33,200 synthesized and 43,000 routed cells a partition. The top synthesizes to 9,406 cells of its own and holds 19,659 after its clock tree and repair (seventh pass), and its global route adds about 1,700 hold buffers (sixth pass), so the whole block is planned at 6 x 43,000 + 21,000 = about 279,000 routed cells and 72 SRAMs, against 166,000 in the first plan. The design is neither padded nor cut toward the first figure.
+   The three lane datapaths alone take 21,160 cells. Layout adds cells that synthesis does not count: the routed partition of commit 72abccb holds 42,988 cells, of which 31,476 come from synthesis (after repair has resized and merged some), 7,372 are hold buffers and 4,140 are repair, clock and scan buffers. Its 5,593 um2 of cells give 39.7% utilization in the planned outline. The corrected plan is therefore 33,200 synthesized and 43,000 routed cells a partition. The top synthesizes to 9,406 cells of its own and holds 19,659 after its clock tree and repair (seventh pass), and its global route adds about 1,700 hold buffers (sixth pass), so the whole block is planned at 6 x 43,000 + 21,000 = about 279,000 routed cells and 72 SRAMs, against 166,000 in the first plan. The design is neither padded nor cut toward the first figure. The partition rebuilt at commit bac6e6b holds 46,030 routed cells, 7% over this plan, all of it in hold buffers (9,978, of which 69% sit on SRAM inputs, run record of the partition's clock tree and routing, section Hold buffers by endpoint class).
 
 Power
    Partitions have M1 and M2 rails and M5 and M6 straps, and their M6 straps are the partition's supply pins. The top adds M7 straps over the whole die, joined to the partition pins and to its own grid in the channels. The static drop limit of 3% per rail is shared out as 1.2% inside a partition, fed from its M6 pins, and 1.8% at the top, fed from its M7 pins, from the first routed runs of both levels (0.73% and 1.35%, when the split was 2% and 1%). The two drops add at the partitions' supply pins, so the project's own figure of the sum is taken there, at the worst partition. The SRAMs draw 3 mW each (256x128) and 2 mW each (256x64), so a partition's SRAMs draw 10 x 3 + 2 x 2 = 34 mW and the six draw 204 mW, all of which flows through the top's M7 grid. The top's drop analysis must therefore charge each partition with its whole power from its own workload run (SRAMs, logic and clock), not only the top's own cells, and the top's reported total must include all six partitions. A timing-only view of the partition carries no power, so the top's sign-off configuration names the partition's power where its own run does not give it.

@@ -375,3 +375,83 @@ To measure the repairs, the ECO's failed round (``5_4_route_eco_failed.odb``, wi
      - 11,684 n-wells without a tap (no filler cells in this database)
 
 The setup miss, the SRAM hold misses and the clock pin slew are closed. The port register repair closed ``exit_valid`` (not among the 11) but made the configuration registers of ``u_control`` worse: the tree stage estimated them 62.9 ps late and moved their 12 registers onto a buffer beside the driver of ``net9262``, where its estimate (the tree's M5 clock wire values) read 25.2 ps; sign-off reads ``u_control/cfg_valid_q`` 90.8 ps after the mean. The buffer stands far from its registers, so the repair's estimate of that long clock wire is wrong by about 65 ps. The hold miss from ``rst_n`` to ``u_control/reset`` has the same cause: the input's hold is counted from the mean arrival, and the capturing register is clocked about 90 ps after it. The next attempt places the group's buffer beside the registers and judges the trial on the global route's wires, or leaves a group in place where the buffer would stand more than a leaf's diameter from it. The die area, 53,784 um2, is within the 54,000 um2 goal.
+
+Port registers against the mean of all clock sinks
+--------------------------------------------------
+
+The port register repair of the rebuild measured each port register against the mean of the 717 port registers, on the tree's M5 clock wire values. Sign-off measures against the mean of every clock sink (5,031 registers, latches and SRAM clock pins) and reads extracted wires. Reading the rebuilt partition's clock tree with its extracted wires at SS showed where the two part: the estimate compresses the deviations of long mid-tree nets about 1.6 times (``u_control/cfg_valid_q`` +97.6 ps extracted against +58.9 ps estimated, ``u_seam_w/valid_q`` +87.8 against +45.6, ``u_select/dep_valid`` -69.3 against -46.6). The worst was ``clknet_2_1_0_clk_regs``, 21 sinks and 90 fF, whose far leaves (``clkbuf_leaf_17`` to ``24``) saw 297 ps of input slew extracted and 190 to 210 ps estimated. That net also feeds four SRAM clock buffers, a port register buffer and clock slew buffers. A trial of slew repair on the tree buffers' inputs (140 ps) added a stage, moved the mean by +9 ps and made the ``u_seam_w`` registers worse, so it was dropped.
+
+``flow/common/port_register_skew.tcl`` (commit 4d4d0a3) now measures as sign-off does: the mean of all clock sinks, and the registers on timed paths from the data inputs and to the outputs (717, sign-off counts 721). Each group of port registers on one leaf and on one side of the mean that lies beyond the limit gets a buffer at the centre of its registers, fed for a late group from one of up to four nets above the leaf and for an early group from the leaf itself. A feed is kept if it gains at least a fifth of the limit and leaves every register that was within the limit within it. The repair runs again after the last clock slew repair, at a limit of 25 ps (``PORT_SKEW_REPAIR_PS``), which leaves about 30 ps for the estimate's error against sign-off's 55.55 ps.
+
+``make final`` (8 threads) rebuilt the partition from an empty build folder on a new machine, at commit bac6e6b; the partition's flow scripts are those of 4d4d0a3, and the route ECO's clean-up rounds of bac6e6b did not run, since the ECO route ended clean. From ``logs/4_1_cts.log``::
+
+   [INFO FLW-0926] clknet_leaf_19_clk_regs: 13 port registers, up to 59.7 ps from the mean, 29.6 ps on a buffer at (109.6, 217.7) fed from net9262; the rest within 24.0 ps.
+   [INFO FLW-0926] clknet_leaf_50_clk_regs: 1 port registers, up to 86.3 ps from the mean, 8.3 ps on a buffer at (110.0, 2.0) fed from net9261; the rest within 24.7 ps.
+   [INFO FLW-0927] 88 of 717 port registers on buffers of their own; worst 86.8 ps from the mean of 5031 sinks before, 29.0 ps after.
+   [INFO FLW-0927] 3 of 717 port registers on buffers of their own; worst 56.9 ps from the mean of 5031 sinks before, 33.3 ps after.
+   worst slack max 20.34
+   worst slack min 5.12
+
+The tree stage added 8,652 hold buffers. The global route ended without overflow (496,899 um) and added 1,121 hold buffers. The detailed route went from 12,288 violations after its first pass to 1,907, 1,230, 76, 3, 3 and 0 (36.6 min, 24.9 GB). The route ECO read setup +20.40 ps and hold -7.30 ps at FF on the extracted wires, added 5 hold buffers, routed every net again from its guides (12,211 violations after the first pass, then 2,011, 1,266, 37, 4, 4 and 0) and ended at setup +20.99 ps and hold +3.39 ps (37.4 min in all). On the ECO's extracted wires at SS the worst port register stood 50.7 ps before the mean (``thru_out[55]``, on its early group's buffer) and the latest 24.0 ps after it (``u_seam_w/data_q[88]``).
+
+``signoff run signoff/sgm_face.toml -j 6`` (``build/signoff/sgm_face``, 26 minutes) then passed every check but ``record`` and two pending rows that nothing failed under any longer::
+
+   PASS  clocks  port_skew/func/SS/clk: 0.046177 ns (at most 0.05555), thru_out[55]$_DFF_P_/CLK at 0.3382, mean 0.3844; 0 of 721 port registers over
+   PASS  slack   setup/func/SS: 0.006109 ns (at least 0), seam_w_data[91] to u_seam_w/data_q[91]$_DFF_P_/D
+   PASS  slack   hold/func/FF: 0.003392 ns (at least 0), u_seam_n/valid_q$_SDFF_PP0_/QN to u_seam_n/ram_address[0]$_DFFE_PP_/D
+   PASS  ir      drop/VSS: 0.65929 % (at most 1.2); drop/VDD 0.583 %
+   PASS  electrical  slew/func/SS: 0 pins over; worst u_row_ul_u_ram_lo_u_ram_clock_buffer/A 0.3177 ns (at most 0.32)
+   FAIL  record  cell_area_um2: 5838.9, recorded as 5592.8 (within 112)
+   figures: synth_cells=33536 die_area_um2=53784 cell_area_um2=5838.9 power_mw=75.369 setup_slack_ns=0.006109 hold_slack_ns=0.003392
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ECO's last database of the rebuild (0ef1a58)
+     - this rebuild (bac6e6b)
+   * - port skew at SS
+     - 90.8 ps, 11 of 721 over 55.55 ps
+     - 46.2 ps, none over
+   * - setup at SS
+     - +15.8 ps
+     - +6.1 ps
+   * - hold at FF
+     - -23.1 ps at 4 endpoints
+     - +3.4 ps
+   * - route ECO
+     - one M2 marker left, no fill
+     - 0 violations, filled
+   * - cell area
+     - 5,770.3 um2
+     - 5,838.9 um2
+
+With the two rows taken out of ``signoff/pending``, ``signoff run signoff/sgm_face.toml -j 6 --record`` on the same database (``build/signoff/sgm_face``, 28 minutes) ended::
+
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sgm_face: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The layout picture of this database is ``runs/sgm_face_route.png``.
+
+The worst setup path moved from the partition's logic to a west-edge input (``seam_w_data[91]``, 6.1 ps), whose input delay is counted from the mean arrival of the clock sinks; the SRAM clock buffer's input slew (317.7 ps against 320 ps) is the nearest miss among the electrical checks.
+
+Hold buffers by endpoint class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hold-classes`` (``flow/common/hold_buffer_classes.tcl``) counts each chain of hold buffers once, under the pins at its end, following gates through logic to the registers, SRAMs and ports behind them. On this rebuild's final database (``reports/hold_classes.rpt``) the partition carries 9,978 hold buffers among its 46,030 cells (taps and fill left out, as ``scripts/vt_share.tcl`` counts them; SLVT 19.1%, and ``scripts/check_floorplan.tcl`` passes at 40.1% utilization):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains ending at
+     - buffers
+   * - SRAM inputs (directly, through logic, or together with registers)
+     - 6,885
+   * - registers behind the partition's input ports
+     - 1,754
+   * - other registers (593 of them scan inputs)
+     - 1,152
+   * - registers behind other logic
+     - 187
+
+So 69% of the hold buffers sit on SRAM inputs. The SRAMs need 50 ps of hold at every corner, which alone asks for about four buffers a pin at FF, but the clock arrival adds to it: on the extracted wires at SS six of the twelve SRAM clock pins arrive 92 to 99 ps after the mean of all clock sinks (``u_row_ul``, ``u_row_ur`` and ``u_seam_w``, both halves each), against -3 to +32 ps for the other six. Their clock buffers stand beside the SRAM pins and are fed from the net above the nearest ungated register's leaf, chosen by distance; for those six that net's driver stands far away (``clknet_2_1_0_clk_regs`` and ``net8736``), and the long input wire makes them late. A trial on the short revision's tree stage chose each SRAM's feed among the leaves of the three nearest ungated registers and two nets above each by the estimated arrival, 10 ps before the registers' mean, with each picosecond of delay that a feed added to the registers' mean counted four times against it. It did not bring the SRAMs near the target: the line SRAMs and ``u_row_ur`` arrived 55 to 86 ps late, because every leaf adds a stage and every upper net moved the registers below it (by up to 10 ps for one SRAM, 28 ps for the first eight). It was stopped before timing repair, and the script is not in the flow. The fix that remains is a clock branch of its own for the SRAMs, from near the root of the ungated tree, balanced to the registers' mean; until then the hold buffer count at the SRAM inputs is listed in the pending list.

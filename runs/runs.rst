@@ -236,3 +236,13 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0 after the first route; 1 after the ECO's route (M2 spacing at an SRAM)
      - 7,915 hold buffers after the tree, 704 at global route
      - face_route.rst
+   * - sgm_face rebuilt on a new machine with the port register repair against the mean of all clock sinks
+     - bac6e6b (flow scripts of 4d4d0a3)
+     - GDS and sign-off (SIGNOFF PASS)
+     - +6.1
+     - 0
+     - +3.4 at FF
+     - 0
+     - 0 after the first route and after the ECO's route
+     - 5,838.9 um2 of cells, 46,030 cells, 9,978 hold buffers
+     - face_route.rst
