@@ -4,29 +4,29 @@ Onshore-SGM is the omnidirectional semi-global stereo matcher of a robot depth c
 
 ![Routed sgm_top, eighth pass: six partitions, the seam buses on M7 over them](runs/sgm_top_route.png)
 
-The design is **not signed off**. The top's eighth pass is routed to a GDS with setup met at every corner and its static drop within its share, but it still has 45 route violations and slew misses, and the partition that it uses (east-edge pins level with the neighbour's west-edge pins) missed its own sign-off by 5.7 ps and one port register's skew. That partition has been rebuilt with a repair of the port registers' clock in the tree stage and a route ECO on extracted wires. Sign-off of the ECO's last database meets setup, slew, routing, DRC and IR, but misses port skew (90.8 ps) and hold (-23.1 ps) at the configuration registers that the repair moved, and that database has no filler cells because the ECO's route stops on one router marker (runs/face_route.rst). Revision `short` has its partition placed and its clock tree built, and nothing further.
+The design is **not signed off**. The partition `sgm_face` is signed off in revision `full`: rebuilt from an empty build folder at commit bac6e6b, with its port registers repaired against the mean arrival of all clock sinks in the tree stage and a route ECO on extracted wires, it ends SIGNOFF PASS (setup +6.1 ps, hold +3.4 ps, port skew 46.2 ps against 55.6 ps, runs/face_route.rst). The top `sgm_top` has not been routed on that partition: its ninth pass, on the partition's views, reached a global route without overflow (setup -12.9 ps, 40 pins over the slew target) and was stopped in detailed routing for time. Its last routed pass (eighth) used an earlier partition and has 45 route violations and slew misses (runs/top_route.rst). Revision `short` has its partition placed and its clock tree built; its routing is in progress.
 
 ## Targets and measured results
 
-Revision `full`. Every figure names its run and commit; routed figures come from `signoff run` (extracted parasitics, SS/TT/FF, 5% OCV). Revision `short` has no routed figures yet.
+Revision `full`. Every figure names its run and commit; routed figures come from `signoff run` (extracted parasitics, SS/TT/FF, 5% OCV). Top figures marked eighth pass were measured on the level-pin partition of 9a7d06a, not on the signed-off partition. Revision `short` has no routed figures yet.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, partition | 900 MHz at SS, 0.63 V, 100 C, 5% OCV | rebuilt partition, ECO's last database: setup +15.8 ps, hold -23.1 ps at FF (4 endpoints from `rst_n` to `u_control/reset`); level-pin partition: -5.7 / -5.7 ps | `signoff run signoff/sgm_face.toml` on the rebuild, 0ef1a58 (runs/face_route.rst) | open: hold |
+| core clock, partition | 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup +6.1 ps at SS (`seam_w_data[91]`), hold +3.4 ps at FF | `signoff run signoff/sgm_face.toml --record`, bac6e6b (runs/face_route.rst) | met |
 | core clock, top | same | setup +1.3 ps at SS, hold -12.7 ps at FF on 2 scan inputs, on the partition views | `signoff run` of the eighth pass, 921cc19 (runs/top_route.rst) | open: hold |
 | flat timing | same, across both levels | eighth pass: setup -5.7 ps at SS (the partition's own miss), hold -12.7 ps at FF (the top's own scan input; `u_face0`'s input registers -12.0 ps, seen only here); the views agree with flat timing on the worst paths | `make flat-timing` on the eighth pass, 25a87e7 (runs/top_route.rst) | open |
 | scan shift clock | 100 MHz, exclusive | top and partition: setup and hold pass in mode `shift` except the two FF hold misses above | same runs | open with the top's hold |
 | scan chains, reset | every chain shifts; no control output unknown after reset | eighth pass's final netlists: `make scan-shift-top` passes (8 chains of 4,313 to 4,320 flops, 2,611 s), `make four-state-netlist` passes 15 of 15 (1,296 s) | 25a87e7 (runs/top_route.rst) | met on the eighth pass; not run on the rebuilt partition |
-| port skew, clock slew | within 55.6 ps of the mean, 60 ps | top: `clocks` passes; rebuilt partition: clock pin slew passes, port skew 90.8 ps at `u_control`'s moved registers (72.8 ps at `exit_valid` before, now closed) | same runs | open at the partition |
-| slew, capacitance | Liberty limits (320 ps) | top: 381 pins over at SS (41 on the global route's estimate); partition passes | same runs | open at the top |
-| static IR drop | 1.2% partition, 1.8% top, 3% together | partition 0.711%, top 1.387%, 2.098% together at the partition pins | same runs; `scripts/ir_sum.py` on both reports | met |
-| routing, LVS | no violation | top: 45 (38 M6 shorts, 7 V6) and one LVS short; partition: none | same runs | open at the top |
+| port skew, clock slew | within 55.6 ps of the mean, 60 ps | partition: port skew 46.2 ps at SS (`thru_out[55]`), clock pin slew 55.5 ps at TT; top (eighth pass): `clocks` passes | bac6e6b; 921cc19 | met |
+| slew, capacitance | Liberty limits (320 ps) | partition passes (worst 317.7 ps, an SRAM clock buffer's input); top, eighth pass: 381 pins over at SS; ninth pass's global route: 40 pins over the 256 ps target, mostly spine runs without a repeater | bac6e6b; 921cc19; a1fe649 (runs/top_route.rst) | open at the top |
+| static IR drop | 1.2% partition, 1.8% top, 3% together | partition 0.659% (VSS, bac6e6b), top 1.387% (eighth pass); 2.098% together at the partition pins with the earlier partition's 0.711% (`scripts/ir_sum.py`); not yet summed for the rebuilt partition, since no top report exists on it | bac6e6b; 921cc19 | met at each level |
+| routing, LVS | no violation | partition: none (bac6e6b); top, eighth pass: 45 (38 M6 shorts, 7 V6) and one LVS short | bac6e6b; 921cc19 | open at the top |
 | DRC | no marker of the kit's deck | the command checks a fifth of the top's windows by its own design; the project's whole-die run of the deck does not finish (latch-up rule past 4,842 s on the partition) | runs/drc_full.rst | open (tool) |
 | channel load | no global-route overflow, about 80% of usable tracks | overflow 0 at the end of the global route; worst columns north margin 117%, C01 85%, C12 86% | eighth pass, runs/top_route.rst | overflow met; north margin over plan |
 | throughput, latency | 291.3 us (262,128 + L cycles), constant L at most 40 | 291.26 us, 33 cycles on every face | bench `test=workload`, 20d0b53 | met on RTL |
-| cells | plan corrected to 43,000 routed a partition and about 279,000 for the block | partition 42,341 routed (33,157 synthesized); top 9,406 synthesized | doc/specification.rst, section Planned size | within the limits |
-| SLVT share | at most 32% | level-pin partition 21.2%; whole block 20.9% (partition at 72abccb and the sixth pass's tree) | `scripts/vt_share.tcl` | met |
-| utilization, channels | 40% at freeze, at most 56% after the outline change; gaps at most 10 um | 39.7% (full); 41.6% (short, carried over); gaps 9.72 to 10.00 um | `scripts/check_floorplan.tcl` | met |
+| cells | plan corrected to 43,000 routed a partition and about 279,000 for the block | partition 46,030 routed (33,536 synthesized), 9,978 of them hold buffers, 6,885 on SRAM inputs (`make hold-classes`); top 9,406 synthesized | bac6e6b; doc/specification.rst, section Planned size | 7% over the partition plan, in hold buffers |
+| SLVT share | at most 32% | partition 19.1% (bac6e6b); whole block 20.9% (partition at 72abccb and the sixth pass's tree) | `scripts/vt_share.tcl` | met |
+| utilization, channels | 40% at freeze, at most 56% after the outline change; gaps at most 10 um | 40.1% (full, bac6e6b); 41.6% (short, carried over); gaps 9.72 to 10.00 um | `scripts/check_floorplan.tcl` | met |
 | mutants, coverage | 85% of 30, 70% of 20; 90% of lines and branches | the sign-off mutants leave 3 survivors at each level outside the command's reach (ports unchanged); each has an RTL assertion or a proof of its own, and one is reasoned only; coverage 99.8% lines, 99.4% branches | doc/verification.rst, b3bdf3c | met; one survivor open |
 
 ## Status
@@ -50,6 +50,7 @@ You need the tools of the `chip` machine: `signoff` (the project's sign-off comm
 | `make signoff` | every level from its sources, `signoff run` on each, and the own checks (`scripts/signoff.sh`) |
 | `make four-state`, `make scan-shift-face`, `make flat-timing` | the own simulations and flat timing |
 | `make handoff REV=full` | the hand-off views of both levels in `build/handoff/full/` (`make handoff-sgm_face` for the partition alone), see `doc/integration.rst` |
+| `make hold-classes` | the hold buffers of both levels' final databases, counted by the endpoint class that each chain serves |
 | `make port-timing`, `make compare-pins` | the port timing table of each level, and the pin comparison of the two revisions |
 | `make place` | synthesis, floorplan and placement of `sgm_face` |
 | `make place REV=short` | the short outline's floorplan of `sgm_face`, with the placement of revision `full` carried over and legalized (`FACE_CARRY_FROM` names its database) |
