@@ -33,15 +33,10 @@ $(TOP_VIEWS)/sgm_face_%.lib: $(FACE_DB) flow/sgm_top/views.tcl constraints/sgm_f
 $(TOP_VIEWS)/sgm_face.lef: $(TOP_VIEWS)/sgm_face_slow.lib
 
 # Synthesis with the partition as a black box
-# ORFS does not track the abstract, so a new abstract starts the top again from synthesis. New timing views alone
-# do not: every later stage reads them afresh, so a top placed on an early stage's views takes the routed
-# partition's views at its clock tree.
+# ORFS does not track the views, so new views start the top again from synthesis.
 top-synth: top-abstract-face $(TOP_VIEWS)/sgm_face.lef
-	@mkdir -p $(TOP_WORK)/stamps
-	@sha256sum < $(TOP_VIEWS)/sgm_face.lef > $(TOP_WORK)/stamps/face_lef.sha.new
-	@if [ -f $(TOP_RESULTS)/1_2_yosys.v ] && ! cmp -s $(TOP_WORK)/stamps/face_lef.sha.new $(TOP_WORK)/stamps/face_lef.sha; then \
-		echo "top-synth: partition abstract changed, synthesizing again"; $(TOP_FLOW) clean_synth; fi
-	@mv $(TOP_WORK)/stamps/face_lef.sha.new $(TOP_WORK)/stamps/face_lef.sha
+	@if [ -f $(TOP_RESULTS)/1_2_yosys.v ] && [ -n "$$(find $(TOP_VIEWS) -name 'sgm_face*' -newer $(TOP_RESULTS)/1_2_yosys.v)" ]; then \
+		echo "top-synth: partition views changed, synthesizing again"; $(TOP_FLOW) clean_synth; fi
 	$(TOP_FLOW) synth
 	cp -p $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
 	@awk '/^=== design hierarchy ===/ { hierarchy = 1 } \
