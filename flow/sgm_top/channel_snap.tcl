@@ -124,13 +124,21 @@ proc snap::connections {inst max_pins} {
 # A cell beside a partition row, in the spine or a side margin, whose net leaves that gap: the net's Steiner tree
 # may run east-west at the cell's height, over the partition, even where a channel route exists, and the
 # global router did not always reroute such a branch (runs/top_route.rst). Each such connection costs
-# snap::beside_penalty on top of its length.
+# snap::beside_penalty on top of its length. A point in a channel within 10 um of the cell's column counts as in
+# the column: the wire runs along the column and turns in the channel. Without that, a repair buffer halfway
+# along a spine run whose load stood a few microns beside the spine in a channel was moved into the channel,
+# and the run was left whole.
 proc snap::risky {x y px py} {
     variable h_bands
     variable v_bands
     if {[snap::band_of $y $h_bands] >= 0} { return 0 }
     set column [snap::band_of $x $v_bands]
-    return [expr {$column < 0 || $column != [snap::band_of $px $v_bands]}]
+    if {$column < 0} { return 1 }
+    if {$column == [snap::band_of $px $v_bands]} { return 0 }
+    lassign [lindex $v_bands $column] low high
+    set reach [ord::microns_to_dbu 10.0]
+    if {[snap::band_of $py $h_bands] >= 0 && $px >= $low - $reach && $px <= $high + $reach} { return 0 }
+    return 1
 }
 
 proc snap::cost {x y points} {
