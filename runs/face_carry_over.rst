@@ -68,3 +68,60 @@ Carry-over of the rebuilt placement
    [INFO FLW-0927] 16 port registers on buffers of their own; mean arrival 418.4 ps before.
 
 After the tree's repairs the estimate read setup +20.7 ps and hold +0.2 ps. The short partition has not been routed: its detailed route needs about 25 GB, which could not run beside the full partition's ECO route, and the port register repair that it also carries moved ``u_control``'s registers in the way that failed sign-off in revision ``full``.
+
+Clock tree, routing and sign-off of revision short
+--------------------------------------------------
+
+The build folder was empty on a new machine, so revision ``short`` was carried over again from the placement of the partition rebuilt at bac6e6b (runs/face_route.rst), with the flow scripts of that commit: ``make cts REV=short`` and then ``make final REV=short`` (8 threads)::
+
+   [INFO CARRY] logic band 84.312 to 139.824 um, in short to 120.912 um (ratio 0.6593); north SRAM row moved 18.912 um
+   [INFO CARRY] displacement by legalization (mapped to legal): mean 0.103 um, max 2.919 um, 22984 of 34614 cells moved
+   [INFO CARRY] displacement from revision full: mean 8.914 um, max 19.445 um, 28505 of 34614 cells moved
+   [INFO CARRY] check_placement passed
+   [INFO FLW-0927] 1 of 717 port registers on buffers of their own; worst 45.0 ps from the mean of 5031 sinks before, 28.8 ps after.
+
+The tree stage added 8,044 hold buffers and ended at setup +21.6 ps and hold +15.0 ps on placement estimates. The global route ended without overflow (470,385 um, against 496,899 um in revision ``full``) and added 401 hold buffers. The detailed route went from 16,707 violations after its first pass to 3,417, 2,904, 149, 9, 3, 3 and 0 (53.6 min, 23.1 GB). On the extracted wires the route ECO read setup -86.1 ps at ``u_left/u_engine/transition[96]``, in the left path's loop, which the global route's estimate had read above its 20 ps margin, and hold -8.8 ps at FF. It swapped 7 cells to a faster threshold voltage, added 12 hold buffers (17 cells and 35 nets in all), routed every net again from its guides (16,722 violations after the first pass, then 3,570, 2,745, 142, 11, 3, 2, 2 and 0) and ended at setup +2.4 ps and hold +1.3 ps (46.4 min in all).
+
+Sign-off ran on revision ``short`` for the first time. The sign-off configuration names each revision apart from this run on (``sgm_face-full`` and ``sgm_face-short``), so that each has its own record in ``runs/signoff.csv`` and its own report folder; the rows of the old name ``sgm_face`` were taken out of the file, and revision ``full`` was signed off again under its new name on the same database (SIGNOFF PASS, the same figures as in runs/face_route.rst). ``signoff run signoff/sgm_face.toml -D rev=short -j 7 --record`` (``build/signoff/sgm_face-short``, 24 minutes)::
+
+   PASS  slack       setup/func/SS: 0.001216 ns (at least 0), seam_w_data[87] to u_seam_w/data_q[87]$_DFF_P_/D
+   PASS  slack       hold/func/FF: 0.001324 ns (at least 0), u_select/half[14]$_DFF_P_/QN to u_left/u_exit/exit_data[39]$_DFF_P_/SI
+   PASS  clocks      port_skew/func/SS/clk: 0.044752 ns (at most 0.05555), thru_out[53]$_DFF_P_/CLK at 0.3277, mean 0.3725; 0 of 721 port registers over
+   FAIL  clocks      slew/func/TT: 72.668 ps (at most 60), u_left/path_cost[170]$_DFF_P_/CLK; 11 of 5019 pins over
+   FAIL  electrical  slew/func/SS: 12 pins over; worst u_select/_10155_/B 0.337 ns (at most 0.32), u_select/_10341_/C 0.3369 ns (at most 0.32)
+   PASS  ir          drop/VSS: 0.80057 % (at most 1.2); drop/VDD 0.57114 %
+   figures: die_area_um2=49248 cell_area_um2=5808.4 power_mw=75.286 setup_slack_ns=0.001216 hold_slack_ns=0.001324
+   SIGNOFF FAIL sgm_face-short (not signed off): 26 passed; failed: clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision full (bac6e6b)
+     - revision short (carried over, bac6e6b)
+   * - die
+     - 240 x 224.1 um
+     - 240 x 205.2 um
+   * - utilization (sign-off's figure)
+     - 40.1% (own script)
+     - 43.7%
+   * - setup at SS, hold at FF
+     - +6.1 ps, +3.4 ps
+     - +1.2 ps, +1.3 ps
+   * - port skew at SS
+     - 46.2 ps
+     - 44.8 ps
+   * - clock pin slew at TT
+     - 55.5 ps
+     - 72.7 ps, 11 pins over 60 ps
+   * - data slew at SS
+     - 317.7 ps worst
+     - 337.0 ps, 12 pins over 320 ps
+   * - static drop
+     - 0.66%
+     - 0.80%
+   * - cells
+     - 46,030
+     - 45,730 placed
+
+The layout picture is ``runs/sgm_face_short_route.png``. The two misses are in the compressed logic band. Eleven register clock pins of ``u_left`` see 72.7 ps of slew at TT, against the tree stage's repair threshold of 70 ps at SS on placement estimates, so the carried-over band's clock wires are longer on the routed database than the estimate read; twelve data pins in ``u_select`` exceed the slew limit by up to 17 ps at SS. The route ECO repairs setup and hold on the extracted wires but not slew, so neither was mended. The next step is a slew repair in the route ECO, or a lower clock sink slew threshold for this revision (``CLOCK_SLEW_REPAIR_PS``), before a second pass. Not run on revision ``short``: the top, the pin comparison of two routed revisions, flat timing and the own simulations of its final netlist.

@@ -246,3 +246,23 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0 after the first route and after the ECO's route
      - 5,838.9 um2 of cells, 46,030 cells, 9,978 hold buffers
      - face_route.rst
+   * - sgm_face, revision short, carried over from the partition rebuilt at bac6e6b
+     - bac6e6b
+     - GDS and sign-off (SIGNOFF FAIL: clocks, electrical)
+     - +1.2
+     - 0
+     - +1.3 at FF
+     - 0
+     - 0 after the first route and after the ECO's route
+     - 5,808.4 um2 of cells, 45,730 cells, 43.7%
+     - face_carry_over.rst
+   * - sgm_top, ninth pass, on views of the rebuilt partition's clock tree
+     - a1fe649
+     - detailed route (stopped in its second pass)
+     - -12.9 at global route
+     - -12.9 at global route
+     - +9.9 at global route
+     - 0
+     - 6,340 after the first pass
+     - 3,630 hold buffers after the tree, 674 at global route, 1,098 channel repeaters
+     - top_route.rst

@@ -1,16 +1,31 @@
 name,figure,value
-sgm_face,bench_cube_cycles,262161
-sgm_face,bench_cube_us,291.261
-sgm_face,bench_latency_cycles,33
-sgm_face,cell_area_um2,5838.94
-sgm_face,core_area_um2,53637
-sgm_face,die_area_um2,53784
-sgm_face,excepted_endpoints,0
-sgm_face,exceptions,4
-sgm_face,hold_slack_ns,0.003392
-sgm_face,period_ns,1.111
-sgm_face,power_mw,75.3695
-sgm_face,setup_slack_ns,0.006109
-sgm_face,synth_cells,33536
-sgm_face,timed_endpoints,23422
-sgm_face,wire_length_um,427475
+sgm_face-full,bench_cube_cycles,262161
+sgm_face-full,bench_cube_us,291.261
+sgm_face-full,bench_latency_cycles,33
+sgm_face-full,cell_area_um2,5838.94
+sgm_face-full,core_area_um2,53637
+sgm_face-full,die_area_um2,53784
+sgm_face-full,excepted_endpoints,0
+sgm_face-full,exceptions,4
+sgm_face-full,hold_slack_ns,0.003392
+sgm_face-full,period_ns,1.111
+sgm_face-full,power_mw,75.3695
+sgm_face-full,setup_slack_ns,0.006109
+sgm_face-full,synth_cells,33536
+sgm_face-full,timed_endpoints,23422
+sgm_face-full,wire_length_um,427475
+sgm_face-short,bench_cube_cycles,262161
+sgm_face-short,bench_cube_us,291.261
+sgm_face-short,bench_latency_cycles,33
+sgm_face-short,cell_area_um2,5808.35
+sgm_face-short,core_area_um2,49102.4
+sgm_face-short,die_area_um2,49248
+sgm_face-short,excepted_endpoints,0
+sgm_face-short,exceptions,4
+sgm_face-short,hold_slack_ns,0.001324
+sgm_face-short,period_ns,1.111
+sgm_face-short,power_mw,75.2859
+sgm_face-short,setup_slack_ns,0.001216
+sgm_face-short,synth_cells,33536
+sgm_face-short,timed_endpoints,23422
+sgm_face-short,wire_length_um,407151

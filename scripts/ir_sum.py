@@ -16,8 +16,8 @@ def drop_of(path):
 
 
 def main():
-    face_report = sys.argv[1] if len(sys.argv) > 1 else "build/signoff/sgm_face/report.json"
-    top_report = sys.argv[2] if len(sys.argv) > 2 else "build/signoff/sgm_top/report.json"
+    face_report = sys.argv[1] if len(sys.argv) > 1 else "build/signoff/sgm_face-full/report.json"
+    top_report = sys.argv[2] if len(sys.argv) > 2 else "build/signoff/sgm_top-full/report.json"
     try:
         face = drop_of(face_report)
         top = drop_of(top_report)

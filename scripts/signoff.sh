@@ -25,8 +25,8 @@ step face_build make final views REV="$rev"
 step top_build make top-final REV="$rev"
 
 # Sign-off command on each level
-step face_signoff signoff run signoff/sgm_face.toml -D rev="$rev" --out build/signoff/sgm_face
-step top_signoff signoff run signoff/sgm_top.toml -D rev="$rev" --out build/signoff/sgm_top
+step face_signoff signoff run signoff/sgm_face.toml -D rev="$rev" --out "build/signoff/sgm_face-$rev"
+step top_signoff signoff run signoff/sgm_top.toml -D rev="$rev" --out "build/signoff/sgm_top-$rev"
 
 # Own checks
 for level in sgm_face sgm_top; do
@@ -38,7 +38,7 @@ for level in sgm_face sgm_top; do
 done
 step block_vt_share env FACE_ODB="build/sgm_face/$rev/results/6_final.odb" \
     TOP_ODB="build/sgm_top/$rev/results/6_final.odb" openroad -exit -no_init -threads 1 scripts/vt_share.tcl
-step ir_sum python3 scripts/ir_sum.py build/signoff/sgm_face/report.json build/signoff/sgm_top/report.json
+step ir_sum python3 scripts/ir_sum.py "build/signoff/sgm_face-$rev/report.json" "build/signoff/sgm_top-$rev/report.json"
 step four_state make four-state-netlist REV="$rev" \
     NETLIST="build/sgm_top/$rev/results/6_final.v build/sgm_face/$rev/results/6_final.v"
 step scan_shift_face make scan-shift-face REV="$rev"

@@ -1,7 +1,8 @@
 # Face-matcher partition
 include = "signoff/sgm_face.limits.toml"
 design = "designs/sgm_face.json"
-name = "sgm_face"
+# One name, record and report folder for each revision
+name = "sgm_face-$rev"
 patience = 4
 
 [vars]

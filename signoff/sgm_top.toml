@@ -1,7 +1,8 @@
 # Stereo matcher top level
 include = "signoff/sgm_top.limits.toml"
 design = "designs/sgm_top.json"
-name = "sgm_top"
+# One name, record and report folder for each revision
+name = "sgm_top-$rev"
 patience = 6
 
 [vars]
@@ -51,7 +52,7 @@ name = "sgm_face"
 lef = "build/sgm_face/$rev/views/sgm_face.lef"
 gds = "build/sgm_face/$rev/results/6_final.gds"
 lib = { slow = "build/sgm_face/$rev/views/sgm_face_slow.lib", fast = "build/sgm_face/$rev/views/sgm_face_fast.lib", typical = "build/sgm_face/$rev/views/sgm_face_typical.lib" }
-report = "build/signoff/sgm_face/report.json"
+report = "build/signoff/sgm_face-$rev/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

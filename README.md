@@ -4,11 +4,11 @@ Onshore-SGM is the omnidirectional semi-global stereo matcher of a robot depth c
 
 ![Routed sgm_top, eighth pass: six partitions, the seam buses on M7 over them](runs/sgm_top_route.png)
 
-The design is **not signed off**. The partition `sgm_face` is signed off in revision `full`: rebuilt from an empty build folder at commit bac6e6b, with its port registers repaired against the mean arrival of all clock sinks in the tree stage and a route ECO on extracted wires, it ends SIGNOFF PASS (setup +6.1 ps, hold +3.4 ps, port skew 46.2 ps against 55.6 ps, runs/face_route.rst). The top `sgm_top` has not been routed on that partition: its ninth pass, on the partition's views, reached a global route without overflow (setup -12.9 ps, 40 pins over the slew target) and was stopped in detailed routing for time. Its last routed pass (eighth) used an earlier partition and has 45 route violations and slew misses (runs/top_route.rst). Revision `short` has its partition placed and its clock tree built; its routing is in progress.
+The design is **not signed off**. The partition `sgm_face` is signed off in revision `full`: rebuilt from an empty build folder at commit bac6e6b, with its port registers repaired against the mean arrival of all clock sinks in the tree stage and a route ECO on extracted wires, it ends SIGNOFF PASS (setup +6.1 ps, hold +3.4 ps, port skew 46.2 ps against 55.6 ps, runs/face_route.rst). The top `sgm_top` has not been routed on that partition: its ninth pass, on the partition's views, reached a global route without overflow (setup -12.9 ps, 40 pins over the slew target) and was stopped in detailed routing for time. Its last routed pass (eighth) used an earlier partition and has 45 route violations and slew misses (runs/top_route.rst). In revision `short` the partition, carried over from that placement, is routed and ends SIGNOFF FAIL only on clock pin slew (72.7 ps on 11 pins) and data slew (12 pins, 337 ps), with setup +1.2 ps and hold +1.3 ps (runs/face_carry_over.rst); the short top has not been built.
 
 ## Targets and measured results
 
-Revision `full`. Every figure names its run and commit; routed figures come from `signoff run` (extracted parasitics, SS/TT/FF, 5% OCV). Top figures marked eighth pass were measured on the level-pin partition of 9a7d06a, not on the signed-off partition. Revision `short` has no routed figures yet.
+Revision `full`. Every figure names its run and commit; routed figures come from `signoff run` (extracted parasitics, SS/TT/FF, 5% OCV). Top figures marked eighth pass were measured on the level-pin partition of 9a7d06a, not on the signed-off partition. The partition of revision `short` is reported in runs/face_carry_over.rst. Sign-off names each revision apart (`sgm_face-full`, `sgm_face-short`), with its own record in `runs/signoff.csv`.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
@@ -26,7 +26,7 @@ Revision `full`. Every figure names its run and commit; routed figures come from
 | throughput, latency | 291.3 us (262,128 + L cycles), constant L at most 40 | 291.26 us, 33 cycles on every face | bench `test=workload`, 20d0b53 | met on RTL |
 | cells | plan corrected to 43,000 routed a partition and about 279,000 for the block | partition 46,030 routed (33,536 synthesized), 9,978 of them hold buffers, 6,885 on SRAM inputs (`make hold-classes`); top 9,406 synthesized | bac6e6b; doc/specification.rst, section Planned size | 7% over the partition plan, in hold buffers |
 | SLVT share | at most 32% | partition 19.1% (bac6e6b); whole block 20.9% (partition at 72abccb and the sixth pass's tree) | `scripts/vt_share.tcl` | met |
-| utilization, channels | 40% at freeze, at most 56% after the outline change; gaps at most 10 um | 40.1% (full, bac6e6b); 41.6% (short, carried over); gaps 9.72 to 10.00 um | `scripts/check_floorplan.tcl` | met |
+| utilization, channels | 40% at freeze, at most 56% after the outline change; gaps at most 10 um | 40.1% (full, bac6e6b); 43.7% (short, routed, sign-off's figure); gaps 9.72 to 10.00 um | `scripts/check_floorplan.tcl` | met |
 | mutants, coverage | 85% of 30, 70% of 20; 90% of lines and branches | the sign-off mutants leave 3 survivors at each level outside the command's reach (ports unchanged); each has an RTL assertion or a proof of its own, and one is reasoned only; coverage 99.8% lines, 99.4% branches | doc/verification.rst, b3bdf3c | met; one survivor open |
 
 ## Status
