@@ -431,7 +431,7 @@ With the two rows taken out of ``signoff/pending``, ``signoff run signoff/sgm_fa
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS sgm_face: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The layout picture of this database is ``runs/sgm_face_route.png``.
+The layout picture of this database is ``runs/sgm_face_route.png``. The same database was signed off again once the configuration named each revision apart (``sgm_face-full``, SIGNOFF PASS with the same figures, ``build/signoff/sgm_face-full``).
 
 The worst setup path moved from the partition's logic to a west-edge input (``seam_w_data[91]``, 6.1 ps), whose input delay is counted from the mean arrival of the clock sinks; the SRAM clock buffer's input slew (317.7 ps against 320 ps) is the nearest miss among the electrical checks.
 
