@@ -124,4 +124,4 @@ Sign-off ran on revision ``short`` for the first time. The sign-off configuratio
      - 46,030
      - 45,730 placed
 
-The layout picture is ``runs/sgm_face_short_route.png``. The two misses are in the compressed logic band. Eleven register clock pins of ``u_left`` see 72.7 ps of slew at TT, against the tree stage's repair threshold of 70 ps at SS on placement estimates, so the carried-over band's clock wires are longer on the routed database than the estimate read; twelve data pins in ``u_select`` exceed the slew limit by up to 17 ps at SS. The route ECO repairs setup and hold on the extracted wires but not slew, so neither was mended. The next step is a slew repair in the route ECO, or a lower clock sink slew threshold for this revision (``CLOCK_SLEW_REPAIR_PS``), before a second pass. Not run on revision ``short``: the top, the pin comparison of two routed revisions, flat timing and the own simulations of its final netlist.
+The layout picture is ``runs/sgm_face_short_route.png``. The two misses are in the compressed logic band. Eleven register clock pins, the worst in ``u_left``, see up to 72.7 ps of slew at TT, where the tree stage repairs sinks over 70 ps at SS on placement estimates; twelve data pins in ``u_select`` exceed the slew limit by up to 17 ps at SS. The cause of the clock pin slew is not found yet: a session on the flow's own SPEF of the final database (``6_final.spef``, scratch script) read no register clock pin over 80 ps at SS, so sign-off's own extraction (``parasitics/*.spef`` of its run) reads these wires differently, and the two have not been compared net by net. The route ECO repairs setup and hold on the extracted wires but not slew, so neither was mended. The next step is a slew repair in the route ECO, or a lower clock sink slew threshold for this revision (``CLOCK_SLEW_REPAIR_PS``), before a second pass. Not run on revision ``short``: the top, the pin comparison of two routed revisions, flat timing and the own simulations of its final netlist.
