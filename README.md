@@ -31,7 +31,7 @@ Revision `full`. Every figure names its run and commit; routed figures come from
 
 ## Status
 
-Closed in this revision: RTL and bench, constraints by mode, the partition flow to GDS, the top's flow to GDS with the channel repeaters and the stop on global-route overflow, the partition views at the top's slew budget, the Abacus legalizer and the short partition's carry-over, the pin comparison, port timing table and hand-off targets, and `make test` (10 of 10 steps in a fresh clone with an empty HOME, commit 180d575). Open items, each with its figure, are in `signoff/pending`; `make signoff` from a clean checkout has not been run on the current commit.
+Closed in this revision: RTL and bench, constraints by mode, the partition flow to GDS, the top's flow to GDS with the channel repeaters and the stop on global-route overflow, the partition views at the top's slew budget, the Abacus legalizer and the short partition's carry-over, the pin comparison, port timing table and hand-off targets, and `make test` (10 of 10 steps through `.ci/run` in a fresh clone with an empty HOME, commit 22e5b21). Open items, each with its figure, are in `signoff/pending`; `make signoff` from a clean checkout has not been run on the current commit.
 
 ## RTL freeze
 
