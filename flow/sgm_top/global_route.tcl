@@ -21,6 +21,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Route up to M8 with M8 emptied
 source flow/sgm_top/route_layers.tcl
 
+# Keep the routes from the partitions' side pins on M4
+source flow/sgm_top/side_pin_routes.tcl
+block_side_edge_m7
+
 # Route globally
 # The route may finish congested, so that the run reaches the detailed router, which reports what is left.
 pin_access
@@ -144,6 +148,7 @@ if {$overflow > 0 && !$::env(TOP_GRT_ALLOW_OVERFLOW)} {
 }
 
 # Hand the guides to the detailed router with M7 on top again
+straighten_level_crossings
 write_guides $::env(RESULTS_DIR)/route.guide
 source flow/sgm_top/route_layers_restore.tcl
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
