@@ -54,6 +54,7 @@ export POST_PDN_TCL = flow/sgm_top/regions.tcl
 # Placement
 export PLACE_DENSITY = 0.50
 export PRE_GLOBAL_PLACE_TCL = flow/sgm_top/wire_rc.tcl
+export POST_GLOBAL_PLACE_TCL = flow/sgm_top/port_buffers.tcl
 export PRE_RESIZE_TCL = flow/sgm_top/wire_rc.tcl
 export PRE_DETAIL_PLACE_TCL = flow/sgm_top/pre_detail_place.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 50}
