@@ -27,6 +27,10 @@ export TOP_GRT_REPAIR = 1
 # The stage fails on overflow; TOP_GRT_ALLOW_OVERFLOW = 1 lets a trial go on to the detailed router.
 export TOP_GRT_ALLOW_OVERFLOW ?= 0
 export DETAILED_ROUTE_END_ITERATION = 20
+# With TOP_ROW_NDR = 1 the detailed router keeps 96 nm of M7 spacing on the nets over a partition row
+# (flow/sgm_top/row_crossing_ndr.tcl).
+export PRE_DETAIL_ROUTE_TCL = flow/sgm_top/row_crossing_ndr.tcl
+export TOP_ROW_NDR ?= 0
 
 # Route ECO
 # flow/sgm_top/route_eco.tcl gives clock buffers and the cells of hold misses new flavours; hold is mended to
@@ -39,6 +43,9 @@ export ECO_HOLD_SETUP_GUARD = 15
 # That round's incremental global route had not ended after 95 minutes on the eighth pass (898 cells, 1,780
 # nets, runs/top_route.rst), so it is off.
 export ECO_REPAIR = 0
+# With ECO_HOLD_BUFFERS = 1 the apply session buffers the endpoints whose hold stays under ECO_HOLD_SLACK_MARGIN
+# at FF after the flavours, where their setup slack exceeds ECO_HOLD_SETUP_GUARD, and routes the changed nets.
+export ECO_HOLD_BUFFERS ?= 1
 export ECO_SLEW_MARGIN = 20
 export ECO_SETUP_SLACK_MARGIN = 2
 export ECO_HOLD_SLACK_MARGIN = 5

@@ -39,9 +39,9 @@ if {[file exists $drc_report]} {
 utl::info FLW 915 "[llength $drc_boxes] detailed-route violations on [llength [lsort -unique $drc_names]] net names in $drc_report."
 
 # Keep the routed wires where the ECO gives flavours only
-# With ECO_REPAIR at 0, the round ends here, with the fill, as the flow's fill step does, unless violations are
-# left and ECO_DRC_REROUTE is 1.
-if {!$::env(ECO_REPAIR) && (![llength $drc_boxes] || !$::env(ECO_DRC_REROUTE))} {
+# With ECO_REPAIR and ECO_HOLD_BUFFERS at 0, the round ends here, with the fill, as the flow's fill step does,
+# unless violations are left and ECO_DRC_REROUTE is 1.
+if {!$::env(ECO_REPAIR) && !$::env(ECO_HOLD_BUFFERS) && (![llength $drc_boxes] || !$::env(ECO_DRC_REROUTE))} {
     if {[env_var_exists_and_non_empty FILL_CELLS]} {
         filler_placement $::env(FILL_CELLS)
     }
@@ -103,6 +103,64 @@ if {$::env(ECO_REPAIR)} {
     repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin
     repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
         -max_buffer_percent $::env(ECO_MAX_HOLD_BUFFER_PERCENT)
+}
+
+# Buffer the hold misses that no flavour can mend
+# The flavours slow only cells that stand between two registers. A scan link from one register's output straight
+# into the next one's scan input has none, and three such links in the east margin ended at -3.2 ps at FF in
+# the tenth pass's sign-off. Each endpoint still under the hold margin whose setup slack exceeds
+# ECO_HOLD_SETUP_GUARD gets a buffer beside its register, up to three rounds.
+proc buffer_hold_endpoints {margin guard} {
+    set master BUFx2_ASAP7_75t_R
+    set added 0
+    for {set round 1} {$round <= 3} {incr round} {
+        # Take the endpoints first: a later search frees the paths of this one
+        set endpoints {}
+        foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 \
+            -endpoint_path_count 1] {
+            lappend endpoints [get_property $path endpoint]
+        }
+        set pins {}
+        foreach pin $endpoints {
+            if {[catch {sta::sta_to_db_pin $pin} db_pin] || $db_pin eq "NULL"} continue
+            if {[[[$db_pin getInst] getMaster] isBlock]} continue
+            set setup [find_timing_paths -to $pin -path_delay max]
+            if {![llength $setup] || [get_property [lindex $setup 0] slack] <= $guard} continue
+            lappend pins $pin
+        }
+        if {![llength $pins]} break
+        # Name each buffer and its net: without names insert_buffer crashed in the name search
+        set block [ord::get_db_block]
+        foreach pin $pins {
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            lassign [$inst getLocation] x y
+            while {[$block findInst eco_hold_$::eco_hold_index] ne "NULL"
+                   || [$block findNet eco_hold_${::eco_hold_index}_net] ne "NULL"} {
+                incr ::eco_hold_index
+            }
+            insert_buffer -buffer_cell $master -load_pins [list $pin] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name eco_hold_$::eco_hold_index -net_name eco_hold_${::eco_hold_index}_net
+            incr added
+        }
+        utl::info FLW 957 "Hold buffers at endpoints, round $round: [llength $pins] endpoints under $margin ps."
+    }
+    return $added
+}
+if {$::env(ECO_HOLD_BUFFERS)} {
+    set ::eco_hold_index 0
+    set added [buffer_hold_endpoints $hold_margin $::env(ECO_HOLD_SETUP_GUARD)]
+
+    # Time the scan links as in shift
+    # The flow's constraints hold scan_en low, so the scan inputs are not timed. With scan_en high, clk times
+    # them on the same tree after the clock mux as scan_clk does in shift. Sign-off read three links of the tenth
+    # pass at -3.2 ps that this extraction read above 5 ps, so the links are held to 10 ps more; their setup
+    # check has the scan clock's 10 ns.
+    set_case_analysis 1 [get_ports scan_en]
+    incr added [buffer_hold_endpoints [expr {$hold_margin + 10}] $::env(ECO_HOLD_SETUP_GUARD)]
+    set_case_analysis 0 [get_ports scan_en]
+    utl::info FLW 958 "$added hold buffers at endpoints."
+    report_worst_slack -min
 }
 
 # Move the new and resized cells into the channels and legalize them alone
