@@ -39,7 +39,7 @@ export TOP_ROW_NDR ?= 0
 export ECO_HOLD_SETUP_GUARD = 15
 # With ECO_REPAIR = 1, flow/sgm_top/route_eco_apply.tcl also repairs on the extracted wires: slew and capacitance 20% below the limits, as
 # the global route's repair does, setup to 2 ps and hold to 5 ps at the fast corner, with at most 5% of the
-# instances added as hold buffers. Routed nets within 5 um of a changed cell may be ripped up.
+# instances added as hold buffers. Routed nets within ECO_GUIDE_HALO_UM of a changed cell may be ripped up.
 # That round's incremental global route had not ended after 95 minutes on the eighth pass (898 cells, 1,780
 # nets, runs/top_route.rst), so it is off.
 export ECO_REPAIR = 0
@@ -50,7 +50,9 @@ export ECO_SLEW_MARGIN = 20
 export ECO_SETUP_SLACK_MARGIN = 2
 export ECO_HOLD_SLACK_MARGIN = 5
 export ECO_MAX_HOLD_BUFFER_PERCENT = 5
-export ECO_GUIDE_HALO_UM = 5
+# With 5 um, the 160 endpoint hold buffers of a trial on the tenth pass kept the guides of 4,149 neighbours, and
+# the reroute's first pass reached 20% in 20 minutes on 4 threads, so only nets within 1 um may be ripped up.
+export ECO_GUIDE_HALO_UM = 1
 # With ECO_DRC_REROUTE = 1 the apply session also routes the detailed route's last violations again, with the
 # nets whose guides pass within ECO_GUIDE_HALO_UM of them. On the tenth pass (40 M6 shorts on ten nets, 850
 # neighbours) its first pass ended at 154 violations and a pass took 31 minutes, so it is off.
