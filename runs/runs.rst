@@ -306,3 +306,43 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - not reached
      - partitions at y = 66.954, 282.138, 497.322 um; check_floorplan passes
      - top_route.rst
+   * - sgm_top, revision short, placement with the port buffers put back
+     - 193ebc5
+     - detailed route (started)
+     - -225.7 at placement, -287.0 after the tree, -95.0 at global route
+     - -551.2 at placement, -396.5 at global route
+     - +2.8 after the tree, +9.7 at global route
+     - 0
+     - 6,021 after the first pass, 1,211 after the second
+     - 138 port buffers moved back (farthest 621.7 um); 1,177 channel repeaters; channels north 121.9%, C01 123.8%, C12 92.9%
+     - top_route.rst
+   * - sgm_top, twelfth pass: side pins kept on M4
+     - 09acff8 (global route), route ECO of 2971076 with the flavours only
+     - GDS and sign-off
+     - +25.2 in the route ECO (+4.1 at global route)
+     - 0
+     - -5.0 at FF at sign-off, 2 scan links (-10.4 in the flow's extraction after 172 cells to RVT)
+     - 0
+     - 6,882 after the first pass, 0 after the sixth
+     - 365 pins over the slew limit at SS
+     - top_route.rst
+   * - sgm_top, twelfth pass, detailed route with a 96 nm M7 spacing rule on 2,032 row crossings
+     - 2971076 (TOP_ROW_NDR=1)
+     - detailed route, stopped at 10% of its first pass
+     - not reached
+     - not reached
+     - not reached
+     - 0 (the same global route)
+     - 483 at 10% of the first pass, after 23 minutes on 4 threads (3 minutes on 7 without the rule)
+     - copy of the twelfth pass's global route
+     - top_route.rst
+   * - sgm_top, route ECO trial on the tenth pass's routed database, endpoint hold buffers
+     - 2971076
+     - reroute, stopped in its first pass
+     - not measured
+     - not measured
+     - +5.02 in the flow's extraction before the reroute (160 buffers)
+     - not measured
+     - 72 at 20% of the first pass, after 20 minutes on 4 threads (4,149 neighbours kept their guides)
+     - copy of the tenth pass's routed database
+     - top_route.rst

@@ -43,9 +43,16 @@ export ECO_HOLD_SETUP_GUARD = 15
 # That round's incremental global route had not ended after 95 minutes on the eighth pass (898 cells, 1,780
 # nets, runs/top_route.rst), so it is off.
 export ECO_REPAIR = 0
-# With ECO_HOLD_BUFFERS = 1 the apply session buffers the endpoints whose hold stays under ECO_HOLD_SLACK_MARGIN
-# at FF after the flavours, where their setup slack exceeds ECO_HOLD_SETUP_GUARD, and routes the changed nets.
-export ECO_HOLD_BUFFERS ?= 1
+# With ECO_HOLD_BUFFERS = 1 the apply session buffers the scan links between clock branches (launched more than
+# 50 um away) whose hold at FF stays under ECO_HOLD_SLACK_MARGIN + 10 ps after the flavours, and the scan links
+# below 0 ps, where their setup slack exceeds ECO_HOLD_SETUP_GUARD, and routes the changed nets. With
+# ECO_HOLD_BUFFER_MARGIN set, every other endpoint below that margin is buffered too. On the twelfth pass, every
+# endpoint under 5 ps and every scan link under 15 ps took 748 buffers, whose 1,335 nets and 17,065 neighbours
+# would have been routed again, and that session was stopped. The far scan links alone took 14 buffers on 8
+# links, but the reroute of their 22 nets and 562 neighbours took half an hour a pass and had 177 violations
+# after its first, so it was stopped too, and the option is off.
+export ECO_HOLD_BUFFERS ?= 0
+export ECO_HOLD_BUFFER_MARGIN ?=
 export ECO_SLEW_MARGIN = 20
 export ECO_SETUP_SLACK_MARGIN = 2
 export ECO_HOLD_SLACK_MARGIN = 5

@@ -107,23 +107,37 @@ if {$::env(ECO_REPAIR)} {
 
 # Buffer the hold misses that no flavour can mend
 # The flavours slow only cells that stand between two registers. A scan link from one register's output straight
-# into the next one's scan input has none, and three such links in the east margin ended at -3.2 ps at FF in
-# the tenth pass's sign-off. Each endpoint still under the hold margin whose setup slack exceeds
-# ECO_HOLD_SETUP_GUARD gets a buffer beside its register, up to three rounds.
-proc buffer_hold_endpoints {margin guard} {
+# into the next one's scan input has none, and such links in the east margin ended at -3.2 ps at FF in the tenth
+# pass's sign-off. Each endpoint under the margin whose setup slack exceeds ECO_HOLD_SETUP_GUARD gets a buffer
+# beside its register, up to three rounds. With far_links set, only scan inputs count, and of those at or above
+# 0 ps only the ones launched more than 50 um away, whose two registers hang on different clock branches.
+proc buffer_hold_endpoints {margin guard {far_links 0}} {
     set master BUFx2_ASAP7_75t_R
+    set far [ord::microns_to_dbu 50]
     set added 0
     for {set round 1} {$round <= 3} {incr round} {
         # Take the endpoints first: a later search frees the paths of this one
         set endpoints {}
-        foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 \
+        foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 2000 \
             -endpoint_path_count 1] {
-            lappend endpoints [get_property $path endpoint]
+            lappend endpoints [list [get_property $path endpoint] [get_property $path startpoint] \
+                [get_property $path slack]]
         }
         set pins {}
-        foreach pin $endpoints {
+        foreach endpoint $endpoints {
+            lassign $endpoint pin start slack
             if {[catch {sta::sta_to_db_pin $pin} db_pin] || $db_pin eq "NULL"} continue
-            if {[[[$db_pin getInst] getMaster] isBlock]} continue
+            set inst [$db_pin getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            if {$far_links} {
+                if {[[$db_pin getMTerm] getName] ne "SI"} continue
+                if {$slack >= 0} {
+                    if {[catch {sta::sta_to_db_pin $start} start_pin] || $start_pin eq "NULL"} continue
+                    lassign [$inst getLocation] x y
+                    lassign [[$start_pin getInst] getLocation] start_x start_y
+                    if {abs($x - $start_x) + abs($y - $start_y) <= $far} continue
+                }
+            }
             set setup [find_timing_paths -to $pin -path_delay max]
             if {![llength $setup] || [get_property [lindex $setup 0] slack] <= $guard} continue
             lappend pins $pin
@@ -149,16 +163,19 @@ proc buffer_hold_endpoints {margin guard} {
 }
 if {$::env(ECO_HOLD_BUFFERS)} {
     set ::eco_hold_index 0
-    set added [buffer_hold_endpoints $hold_margin $::env(ECO_HOLD_SETUP_GUARD)]
+    set added 0
 
-    # Time the scan links as in shift
-    # The flow's constraints hold scan_en low, so the scan inputs are not timed. With scan_en high, clk times
-    # them on the same tree after the clock mux as scan_clk does in shift. Sign-off read three links of the tenth
-    # pass at -3.2 ps that this extraction read above 5 ps, so the links are held to 10 ps more; their setup
-    # check has the scan clock's 10 ns.
-    set_case_analysis 1 [get_ports scan_en]
-    incr added [buffer_hold_endpoints [expr {$hold_margin + 10}] $::env(ECO_HOLD_SETUP_GUARD)]
-    set_case_analysis 0 [get_ports scan_en]
+    # Buffer the scan links between clock branches
+    # Links between clock branches are held to 10 ps more than the hold margin, because each carries the
+    # difference of two branches. The scan inputs are timed with scan_en low too, as sign-off times them.
+    incr added [buffer_hold_endpoints [expr {$hold_margin + 10}] $::env(ECO_HOLD_SETUP_GUARD) 1]
+
+    # Buffer other endpoints only below ECO_HOLD_BUFFER_MARGIN
+    # This extraction read 145 endpoints under 5 ps on the twelfth pass, where sign-off read only two scan links
+    # below 0 ps, so the data endpoints are left to the flavours unless the margin is set.
+    if {[env_var_exists_and_non_empty ECO_HOLD_BUFFER_MARGIN]} {
+        incr added [buffer_hold_endpoints $::env(ECO_HOLD_BUFFER_MARGIN) $::env(ECO_HOLD_SETUP_GUARD)]
+    }
     utl::info FLW 958 "$added hold buffers at endpoints."
     report_worst_slack -min
 }
@@ -251,7 +268,7 @@ source flow/sgm_top/route_layers_restore.tcl
 # Keep guides on the new nets and on the routed nets around the changed cells
 # As in the partition's ECO (flow/sgm_face/route_eco.tcl): a routed net without guides cannot be ripped up, and
 # one with guides is routed again in full.
-set bin [ord::microns_to_dbu 10]
+set bin [ord::microns_to_dbu 1]
 set near [dict create]
 set around {}
 if {$::env(ECO_GUIDE_HALO_UM) ne "all"} {
