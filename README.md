@@ -2,36 +2,36 @@
 
 Onshore-SGM is the omnidirectional semi-global stereo matcher of a robot depth chip. It takes six aligned cube-face image pairs from the chip's warp engine, one per face-matcher partition (`sgm_face`, six copies), and produces a depth map with a confidence for every face. The top level (`sgm_top`) joins the partitions at the cube's twelve seams, starts every frame on all faces in the same cycle, and decodes the configuration packets that arrive on face 0 between frames. It is built in the ASAP7 kit at 900 MHz with OpenROAD-flow-scripts, in revision `full` (500 x 712 um) and, later, revision `short` (500 x 655.03 um).
 
-![Routed sgm_top, tenth pass: six partitions, the seam buses on M7 over them; the white crosses are the 40 M6 shorts at the partitions' east-edge pins](runs/sgm_top_route.png)
+![Routed sgm_top, twelfth pass: six partitions in two columns around the spine, the seam buses on M7 over them, no routing violation](runs/sgm_top_route.png)
 
-The design is **not signed off**. The partition `sgm_face` is signed off in both revisions: in `full` it ends SIGNOFF PASS at commit bac6e6b (setup +6.1 ps, hold +3.4 ps, port skew 46.2 ps against 55.6 ps, runs/face_route.rst), and in `short`, carried over from that placement with the Abacus legalizer, at commit 00edb62 after a route ECO that buffers clock and data pins over their slew limits on the extracted wires and a threshold-voltage swap stage (setup +1.7 ps, hold +2.4 ps, runs/face_carry_over.rst). The top `sgm_top` was routed on the signed-off partition's final views in its tenth pass (commit a1c3e7b) and ends SIGNOFF FAIL, open on 40 M6 shorts at the partitions' east-edge pins (with one LVS short and 20 DRC markers from them), 356 pins over the slew limit (mostly partition inputs at the end of M7 seam runs over a row, where extraction reads 0.26 fF/um of coupling) and hold -3.2 ps at FF on three scan links; setup, clocks, IR drop (1.36%), placement, crossings, equivalence, bench and mutants pass (runs/top_route.rst). The short top has been floorplanned, but not routed.
+The design is **not signed off**, and release 1.0 has not been made. The partition `sgm_face` is signed off in both revisions: in `full` it ends SIGNOFF PASS at commit bac6e6b (setup +6.1 ps, hold +3.4 ps, port skew 46.2 ps against 55.6 ps, runs/face_route.rst), and in `short`, carried over from that placement with the Abacus legalizer, at commit 00edb62 (setup +1.7 ps, hold +2.4 ps, runs/face_carry_over.rst), where it also passes the release bars (`--release`). The top `sgm_top` in revision `full` was routed in its twelfth pass (commit 09acff8, route ECO of 2971076) without a routing violation: routing, LVS and the sampled DRC pass, and so do setup (+24.8 ps), clocks, IR drop (1.357%), crossings, equivalence, bench and mutants. Its sign-off stays open on hold at FF on two scan links between clock branches (-5.0 ps) and on 365 pins over the slew limit, mostly partition inputs at the end of M7 seam runs over a partition row (runs/top_route.rst). The short top is placed and globally routed, with setup -95.0 ps at its global route, and was in its detailed route at this record.
 
 ## Targets and measured results
 
-Revision `full`, with the partition of revision `short` where a row names it. Every figure names its run and commit; routed figures come from `signoff run` (extracted parasitics, SS/TT/FF, 5% OCV). Top figures of the tenth pass were measured on the signed-off partition's final views (commit a1c3e7b, finished at 9e5ed96, runs/top_route.rst). The short top has been floorplanned and placed, not routed, so revision `short` has no top figures yet. Sign-off names each level and revision apart (`sgm_face-full`, `sgm_face-short`, `sgm_top-full`), each with its own record in `runs/signoff.csv`.
+Revision `full`, with the partition of revision `short` where a row names it. Every figure names its run and commit; routed figures come from `signoff run` (extracted parasitics, SS/TT/FF, 5% OCV). Top figures of the twelfth pass were measured on the signed-off partition's final views (commits 09acff8 to 5e31671, runs/top_route.rst); the short top has no routed figures yet. Sign-off names each level and revision apart (`sgm_face-full`, `sgm_face-short`, `sgm_top-full`), each with its own record in `runs/signoff.csv`.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
 | core clock, partition | 900 MHz at SS, 0.63 V, 100 C, 5% OCV | full: setup +6.1 ps at SS (`seam_w_data[91]`), hold +3.4 ps at FF; short: setup +1.7 ps, hold +2.4 ps | `signoff run signoff/sgm_face.toml -D rev=... --record`: full at bac6e6b (runs/face_route.rst), short at 00edb62 (runs/face_carry_over.rst) | met in both revisions |
-| core clock, top | same | tenth pass, on the signed-off partition's final views: setup met at SS, hold -3.2 ps at FF on 3 scan links in the east margin | `signoff run signoff/sgm_top.toml --record`, tenth pass (a1c3e7b, finished at 9e5ed96), runs/top_route.rst | open: hold |
-| flat timing | same, across both levels | tenth pass: setup -5.2 ps at SS on one endpoint (`scan_in[3]` to a partition's scan input in mode func), hold -3.2 ps at FF on 5 endpoints (the top's scan links, `u_face0/u_input/beat` -1.4 ps) | `make flat-timing`, tenth pass (runs/top_route.rst) | open |
-| scan shift clock | 100 MHz, exclusive | partition: met in mode `shift`; top, tenth pass: setup met, hold as above | same runs | open with the top's hold |
-| scan chains, reset | every chain shifts; no control output unknown after reset | tenth pass's final netlists with the signed-off partition: `make four-state-netlist` passes 15 of 15 (1,573 s); `make scan-shift-top` passes (8 chains of 4,313 to 4,320 flops, 2,868 s) | tenth pass (runs/top_route.rst) | met |
-| port skew, clock slew | within 55.6 ps of the mean, 60 ps | partition full: port skew 46.2 ps at SS, clock pin slew 55.5 ps at TT; short: 44.1 ps, 48.2 ps; top, tenth pass: `clocks` passes | bac6e6b; 00edb62; tenth pass | met |
-| slew, capacitance | Liberty limits (320 ps), 200 ps at partition inputs | partition full passes (worst 317.7 ps), short passes (314.1 ps) after its route ECO buffered 3 data and 4 clock groups; top, tenth pass: 356 pins over at SS, 205 of them partition inputs at the end of M7 runs over a row (0.26 fF/um extracted) | bac6e6b; 00edb62; tenth pass (runs/top_route.rst) | open at the top |
-| static IR drop | 1.2% partition, 1.8% top, 3% together | partition full 0.659%, short 0.797%; top, tenth pass, 1.357%; 2.016% together at the worst partition's supply pins (`scripts/ir_sum.py`) | bac6e6b; 00edb62; tenth pass | met |
-| routing, LVS | no violation | partitions: none in either revision; top, tenth pass: 40 M6 shorts at the partitions' east-edge pins, and one LVS short from them | bac6e6b, 00edb62; tenth pass | open at the top |
-| DRC | no marker of the kit's deck | partitions: none on the sampled windows; top, tenth pass: 20 M6.AUX.3 markers at the east-edge pins' loops, on the 735 of 3,672 windows that the command samples by its own design; the project's whole-die run of the deck does not finish (latch-up rule past 4,842 s on the partition) | tenth pass; runs/drc_full.rst | open (routing; tool) |
-| channel load | no global-route overflow, about 80% of usable tracks | tenth pass: overflow 0; worst columns north margin 120.1%, C01 85.2%, C12 71.8%, south 39.2% | tenth pass, runs/top_route.rst | overflow met; north margin over plan |
-| throughput, latency | 291.3 us (262,128 + L cycles), constant L at most 40 | 291.26 us, 33 cycles on every face | bench `test=workload`, 20d0b53 | met on RTL |
-| cells | plan corrected to 43,000 routed a partition and about 279,000 for the block | partition 46,030 routed (33,536 synthesized), 9,978 of them hold buffers, 6,885 on SRAM inputs; top 9,406 synthesized, 5,065 hold buffers after routing, 2,883 of them behind input ports (`make hold-classes`) | bac6e6b; tenth pass; doc/specification.rst, section Planned size | 7% over the partition plan, in hold buffers |
-| SLVT share | at most 32% | partition 19.1% (bac6e6b); whole block 20.9% (partition at 72abccb and the sixth pass's tree) | `scripts/vt_share.tcl` | met |
+| core clock, top | same | twelfth pass, on the signed-off partition's final views: setup +24.8 ps at SS; hold -5.0 ps at FF on 2 scan links between clock branches | `signoff run signoff/sgm_top.toml -D rev=full --record`, twelfth pass, runs/top_route.rst | open: hold |
+| flat timing | same, across both levels | twelfth pass: setup +11.4 ps at SS; hold -5.0 ps at FF on 9 endpoints (the 2 scan links, and 7 input registers of `u_face0` at up to -4.4 ps, which neither level's sign-off shows) | `make flat-timing`, twelfth pass | open: hold |
+| scan shift clock | 100 MHz, exclusive | partition: met in mode `shift`; top, twelfth pass: setup met, hold as above | same runs | open with the top's hold |
+| scan chains, reset | every chain shifts; no control output unknown after reset | tenth pass's final netlists with the signed-off partition: `make four-state-netlist` passes 15 of 15 (1,573 s); `make scan-shift-top` passes (8 chains of 4,313 to 4,320 flops, 2,868 s); twelfth pass: running at this record | tenth pass (runs/top_route.rst) | met on the tenth pass |
+| port skew, clock slew | within 55.6 ps of the mean, 60 ps | partition full: port skew 46.2 ps at SS, clock pin slew 55.5 ps at TT; short: 44.1 ps, 48.2 ps; top, twelfth pass: 26.8 ps at FF, 47.2 ps at TT | bac6e6b; 00edb62; twelfth pass | met |
+| slew, capacitance | Liberty limits (320 ps), 200 ps at partition inputs | partition full passes (worst 317.7 ps), short passes (314.1 ps); top, twelfth pass: 365 pins over at SS, 196 of them partition inputs at the end of M7 runs over a row (0.26 fF/um extracted); capacitance passes | bac6e6b; 00edb62; twelfth pass (runs/top_route.rst) | open at the top after three attempts |
+| static IR drop | 1.2% partition, 1.8% top, 3% together | partition full 0.659%, short 0.797%; top, twelfth pass, 1.357%; 2.016% together at the worst partition's supply pins (`scripts/ir_sum.py`) | bac6e6b; 00edb62; twelfth pass | met |
+| routing, LVS | no violation | partitions: none in either revision; top, twelfth pass: 0 routing violations, 0 shorts, 0 opens | bac6e6b, 00edb62; twelfth pass | met |
+| DRC | no marker of the kit's deck | partitions and top (twelfth pass): none outside the 18 rules that stock blocks break too, on the windows that the command samples (735 of the top's 3,672); the project's whole-die run of the deck does not finish (latch-up rule past 4,842 s on the partition) | twelfth pass; runs/drc_full.rst | met on the sampled windows; the rest open (tool) |
+| channel load | no global-route overflow, about 80% of usable tracks | twelfth pass: overflow 0; worst columns north margin 115.4%, C01 85.2%, C12 71.9%, south 38.8% | twelfth pass, runs/top_route.rst | overflow met; north margin over plan |
+| throughput, latency | 291.3 us (262,128 + L cycles), constant L at most 40 | 291.26 us, 33 cycles on every face | bench `test=workload`, 20d0b53; again in the twelfth pass's sign-off | met on RTL |
+| cells | plan corrected to 43,000 routed a partition and about 279,000 for the block | partition 46,030 routed (33,536 synthesized), 9,978 of them hold buffers, 6,885 on SRAM inputs; top 24,444 routed (9,406 synthesized), 5,092 of them hold buffers, 2,884 behind input ports; block 300,624 (`scripts/vt_share.tcl`) | bac6e6b; twelfth pass; doc/specification.rst, section Planned size | 8% over the block plan, in hold buffers |
+| SLVT share | at most 32% | partition 19.1% (bac6e6b); top 19.6%; whole block 19.2% (twelfth pass) | `scripts/vt_share.tcl` | met |
 | utilization, channels | 40% at freeze, at most 56% after the outline change; gaps at most 10 um | 40.1% (full, bac6e6b); 43.7% (short, signed off at 00edb62); top gaps 9.70 to 10.00 um (full), 9.48 to 9.98 um (short floorplan) | `scripts/check_floorplan.tcl`, sign-off | met |
-| mutants, coverage | 85% of 30, 70% of 20; 90% of lines and branches | the sign-off mutants leave 3 survivors at each level outside the command's reach (ports unchanged); each has an RTL assertion or a proof of its own, and one is reasoned only; coverage 99.8% lines, 99.4% branches | doc/verification.rst, b3bdf3c | met; one survivor open |
+| mutants, coverage | 85% of 30, 70% of 20; 90% of lines and branches | the sign-off mutants leave 3 survivors at each level outside the command's reach (ports unchanged); each has an RTL assertion or a proof of its own, and one is reasoned only; coverage 99.8% lines, 99.5% branches | doc/verification.rst, b3bdf3c; twelfth pass's sign-off | met; one survivor open |
 
 ## Status
 
-Closed in this revision: RTL and bench, constraints by mode, the partition flow to GDS with its route ECO on extracted wires (setup, hold, clock pin and data slew, then threshold-voltage swaps), the partition signed off in both revisions, the top's flow to GDS with the channel repeaters and the stop on global-route overflow, the partition views at the top's slew budget, the Abacus legalizer and the short partition's carry-over, the short top's floorplan in chip coordinates, the pin comparison, port timing table and hand-off targets, and `make test` (10 of 10 steps through `.ci/run` in a fresh clone with an empty HOME, commit 1647ab5; later commits change records and documents only). Open items, each with its figure, are in `signoff/pending`; `make signoff` from a clean checkout has not been run on the current commit. The route ECO changes since the full partition's sign-off have not been run on revision `full`.
+Closed in this revision: RTL and bench, constraints by mode, the partition flow to GDS with its route ECO on extracted wires, the partition signed off in both revisions (the short one also under the release bars), the top's flow to GDS with the channel repeaters, the side pin routes that keep the level crossings on M4 and a routed top without violations, the partition views at the top's slew budget, the Abacus legalizer and the short partition's carry-over, the short top's floorplan in chip coordinates, the pin comparison, port timing tables of the partition in both revisions and the hand-off targets. Open items, each with its figure, are in `signoff/pending`: at the top, hold on two scan links and slew at the end of M7 runs over a row; flat timing's hold; the sampled DRC (a fault of the command); the short top, which has not been signed off; and the hold buffer count. `make signoff` from a clean checkout has not been run on the current commit, and release 1.0 waits for the short top. `make test` passed 10 of 10 steps through `.ci/run` in a fresh clone with an empty HOME at commit 1647ab5; later commits change the top's flow after its synthesis, which the test does not run, and records and documents.
 
 ## RTL freeze
 
