@@ -85,18 +85,18 @@ The static IR-drop limit of 3% per rail is shared out as 1.2% inside a partition
    * - ``sgm_top``, ``full``
      - 1.8%
      - 1.357%
-     - ``signoff run signoff/sgm_top.toml -D rev=full``, tenth pass
+     - ``signoff run signoff/sgm_top.toml -D rev=full``, twelfth pass
    * - sum at the partition pins, ``full``
      - 3%
      - 2.016%
-     - ``scripts/ir_sum.py``, tenth pass
+     - ``scripts/ir_sum.py``, twelfth pass
 
 The SRAMs are charged at 3 mW (256x128) and 2 mW (256x64) each, 204 mW for the six partitions. These figures rest on the kit's typical-only SRAM model and are estimates.
 
 Clock
 -----
 
-``clk`` (900 MHz) and ``scan_clk`` (100 MHz) enter on the north edge beside x = 250 um and pass one clock mux, which ``test_mode`` switches. The tree runs down the spine and is balanced to the latency of the partition views, so that the top's port registers and the partitions' registers see the same mean arrival. At SS the tenth pass's route ECO read the six partition clock pins at 555.8 ps and the top's register groups at a mean of 892.0 ps from the ``clk`` pin. These figures are the flow's own extraction, and the partition's share comes from its timing view, so they are estimates. Port budgets count from the mean clock arrival at the port registers (below), so the insertion delay does not enter them.
+``clk`` (900 MHz) and ``scan_clk`` (100 MHz) enter on the north edge beside x = 250 um and pass one clock mux, which ``test_mode`` switches. The tree runs down the spine and is balanced to the latency of the partition views, so that the top's port registers and the partitions' registers see the same mean arrival. In the twelfth pass of revision ``full`` the route ECO balanced the six partition clock pins to 552.5 ps and the top's register groups to 888.8 ps from the ``clk`` pin at SS, on the flow's own extraction, and sign-off reads a mean arrival of 832.6 ps at SS, 649.4 ps at TT and 547.6 ps at FF at the top's registers. The partition's share of the latency comes from its timing view, so these figures are estimates. Port budgets count from the mean clock arrival at the port registers (below), so the insertion delay does not enter them.
 
 Port budgets
 ------------
@@ -178,7 +178,7 @@ Every file goes to ``build/handoff/REV/LEVEL/``, and nothing there is committed.
    * - ``sgm_face_views/`` (top only)
      - the partition abstract and Liberty that the top was built on
 
-Each corner's SPEF and timing model come from an openroad session of their own, and so do the constraints of each mode, so that no view is written with two corners loaded. The target fails when a level has no routed database or GDS, when the top's partition views are missing, or when a file is not written.
+``make handoff-sgm_top REV=full`` and ``make handoff-sgm_face`` of both revisions have been run on the databases named in the README. The top's abstract obstructs M1 to M7 over the whole outline and carries ``VDD`` and ``VSS`` as its 47 M7 straps each. Each corner's SPEF and timing model come from an openroad session of their own, and so do the constraints of each mode, so that no view is written with two corners loaded. The target fails when a level has no routed database or GDS, when the top's partition views are missing, or when a file is not written.
 
 Note the following about the views:
 
@@ -197,7 +197,9 @@ The port timing table gives, for every port and for the modes ``func`` and ``shi
 
    make port-timing PORT_LEVELS=sgm_face REV=full
 
-which runs ``scripts/port_timing.py`` with one openroad session for each corner and mode. The top is timed from its netlist, the partition views and the top's SPEF, so its figures through a partition rest on the partition's timing model. The generator stops when the SPEF leaves a driven net without parasitics or annotates a net only in part. The table is committed next to its generator as ``scripts/port_timing.LEVEL.REV.csv`` (one row per port and mode) and ``.rst`` (the worst bit of each bus). The tables of the routed partition in both revisions follow.
+which runs ``scripts/port_timing.py`` with one openroad session for each corner and mode. The top is timed from its netlist, the partition views and the top's SPEF, so its figures through a partition rest on the partition's timing model. The generator stops when the SPEF leaves a driven net without parasitics or annotates a net only in part. The table is committed next to its generator as ``scripts/port_timing.LEVEL.REV.csv`` (one row per port and mode) and ``.rst`` (the worst bit of each bus). The tables of the top of revision ``full`` (twelfth pass, 811 ports, no negative slack, worst setup +24.8 ps at ``scan_in[4]``) and of the routed partition in both revisions follow. The top's figures through a partition rest on its timing view and are estimates.
+
+.. include:: ../scripts/port_timing.sgm_top.full.rst
 
 .. include:: ../scripts/port_timing.sgm_face.full.rst
 
