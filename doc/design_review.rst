@@ -46,7 +46,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - A 5 um north or south margin has about 215 horizontal tracks after the global-route adjustment, and routing each cross-column seam bus in the nearest channel put 258 to 301 wires into one margin.
      - serious
      - North and south margins of 10 um (die 500 x 712 um), and a fixed channel for each of the six cross-column buses.
-     - global route of the top with the partition abstracts and fenced seam registers: no overflow in the tenth pass, on the signed-off partition's views, with the worst channel columns at 120.1% (north margin), 85.2% (C01), 71.8% (C12) and 39.2% (south margin) of their adjusted tracks; the north margin over the planned 80% is still open (the run record of the top's routing, tenth pass)
+     - global route of the top with the partition abstracts and fenced seam registers: no overflow in the twelfth pass, on the signed-off partition's views, with the worst channel columns at 115.4% (north margin), 85.2% (C01), 71.9% (C12) and 38.8% (south margin) of their adjusted tracks, and a detailed route without violations; the north margin over the planned 80% is still open (the run record of the top's routing, twelfth pass)
    * - DR8
      - Scaling the placement by 205/224 for the short outline pushes the north SRAM row 7 um out of the partition and lands about a quarter of the band's cell rows on SRAMs.
      - minor

@@ -207,7 +207,7 @@ Repeaters over the partition rows
 
    The row pitch is 224.1 + 9.996 = 234.1 um, so one repeater reaches over one row but never over two. One repeater therefore stands in every gap that a net crosses, and one in the driver's own gap when a whole row follows it, on the edge of the gap next to the row that it drives over. The longest wire between repeaters is then a row and both of its channels, 244 um, which the timer reads at 163 ps. With the extraction rules' densest capacitance (``M7_CAPACITANCE=0.187``, commit d113a30) it reads 202 ps there, and the reach shrinks to 280 um. That leaves 76 um (M7 equivalent) for a jog along a channel. ``flow/sgm_top/channel_repeaters.tcl`` inserts the repeaters on the placed top, and only a buffer or inverter of at least eight times the unit drive that stands in its gap and drives a single load counts as a repeater already.
 
-   The routed and extracted top reads more than either figure. Where the seam buses run side by side over a row at minimum spacing, a 240 um M7 wire carries 3.2 kOhm and 64 fF, 58 fF of it coupling to its neighbours (0.26 fF/um), and a BUFx16f in the channel below reached a partition pin at 435 ps over 225 um (runs/top_route.rst, tenth pass). The reach above therefore holds only for a wire with room beside it. A rule of twice the width and spacing on M7 for every net over a partition row (2,100 nets) would about halve both the resistance and the coupling, at two M7 tracks a wire, but the global router did not finish its first route with it: it dropped the rule from 900 nets over 77 minutes and was stopped (runs/top_route.rst, eleventh pass). The partition pins at the end of such runs stay over their 200 ps, which is open.
+   The routed and extracted top reads more than either figure. Where the seam buses run side by side over a row at minimum spacing, a 240 um M7 wire carries 3.2 kOhm and 64 fF, 58 fF of it coupling to its neighbours (0.26 fF/um), and a BUFx16f in the channel below reached a partition pin at 435 ps over 225 um (runs/top_route.rst, tenth pass). The reach above therefore holds only for a wire with room beside it. A rule of twice the width and spacing on M7 for every net over a partition row (2,100 nets) would about halve both the resistance and the coupling, at two M7 tracks a wire, but the global router did not finish its first route with it: it dropped the rule from 900 nets over 77 minutes and was stopped (runs/top_route.rst, eleventh pass). M7's width table allows signal wires of 32 nm only, so the legal form of such a rule keeps the width and takes 96 nm of spacing, which also leaves the tracks beside each wire empty. Given to the detailed router alone on 2,032 nets, it made the first pass four times as slow and was stopped (twelfth pass). Slew grows about as the square of a wire's length, so from the 435 ps over 225 um above, such a run stays within 320 ps only up to about 190 um, and within a partition pin's 200 ps up to about 150 um, both shorter than a row. The partition pins at the end of such runs stay over their 200 ps, which is open.
 
    A partition pin is given 200 ps of slew rather than 256 ps, because the partition views are single numbers taken at one input slew (``flow/common/timing_view.tcl``): the views are written at 200 ps and state it as each input's ``max_transition``. The longest wire from a repeater to a partition pin is again a row and its channels, 244 um at 163 ps (202 ps with the densest capacitance), so the same spacing serves the partition pins. Against a step at the pin, the budget costs ``cfg_addr[1]`` 49 ps of setup inside the partition, which flat timing charged to the top's path anyway.
 
@@ -231,7 +231,7 @@ Partition floorplan
                                 from the north edge)
    =============== ============ =====================================================================
 
-   North and south stretches are counted from the west edge. Buses run from bit 0 at the north end, and each east-edge pin stands level with the west-edge pin that it drives in the east neighbour of its row: ``thru_out[64]`` with ``pix_valid``, ``thru_out[i]`` with ``pix_data[i]``, ``dep_data[i]`` with ``thru_in[i]`` and ``dep_valid`` with ``thru_in[64]``. The 130 wires of each row then cross the spine straight on M4. In revision ``short`` the west and east stretches are 56 to 160 um, because there the south line SRAM's top edge lies 162.9 um from the north edge.
+   North and south stretches are counted from the west edge. Buses run from bit 0 at the north end, and each east-edge pin stands level with the west-edge pin that it drives in the east neighbour of its row: ``thru_out[64]`` with ``pix_valid``, ``thru_out[i]`` with ``pix_data[i]``, ``dep_data[i]`` with ``thru_in[i]`` and ``dep_valid`` with ``thru_in[64]``. The 130 wires of each row then cross the spine straight on M4. The top keeps them there: the global router counts no via capacity in a gcell, and took some of these pins' gcells, which lie inside the partition's obstruction, up to M7 and down again, so the top blocks M7 in a strip of 1.14 um inside each side edge (``flow/sgm_top/side_pin_routes.tcl``). In revision ``short`` the west and east stretches are 56 to 160 um, because there the south line SRAM's top edge lies 162.9 um from the north edge.
 
 Partition area
    The SRAMs take 10 x 16.72 x 84 + 2 x 16.72 x 42 = 15,449 um2. The first plan counted 26,000 cells a partition, and about 6,000 um2 of cells after scan and the clock tree, which gives (15,449 + 6,000) / (240 x 224) = 40% utilization (cells, taps and SRAMs over the core). The outline rests on that area, which the routed partition meets (section Planned size).
