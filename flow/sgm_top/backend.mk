@@ -37,6 +37,9 @@ export TOP_ROW_NDR ?= 0
 # 5 ps at the fast corner where a cell on the path keeps 15 ps of setup slack at the slow corner. With 30 ps,
 # 14 paths of the eighth pass kept no cell to change and hold stayed at -4.9 ps.
 export ECO_HOLD_SETUP_GUARD = 15
+# A launching register changes flavour only where every path through its outputs keeps 50 ps of setup slack,
+# since its clock-to-output delay moves all of them.
+export ECO_LAUNCH_SETUP_GUARD = 50
 # With ECO_REPAIR = 1, flow/sgm_top/route_eco_apply.tcl also repairs on the extracted wires: slew and capacitance 20% below the limits, as
 # the global route's repair does, setup to 2 ps and hold to 5 ps at the fast corner, with at most 5% of the
 # instances added as hold buffers. Routed nets within ECO_GUIDE_HALO_UM of a changed cell may be ripped up.
