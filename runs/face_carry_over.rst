@@ -183,3 +183,8 @@ Sign-off on the ECO's database with the setup swaps alone read one pin over the 
      - PASS
 
 The partition of revision ``short`` is signed off on this database: 45,741 placed cells, 5,809.9 um2 of cells, 43.7% utilization, static drop 0.80%. The ECO script of this commit has not been run on revision ``full``, whose recorded PASS is on its ECO of bac6e6b; a scratch reading of its routed database (above) finds nothing that the new steps would change, and the swap stage, which reads setup +21.0 ps there, has not run on it. Not run on revision ``short``: the top, the pin comparison of two routed revisions, flat timing and the own simulations of its final netlists.
+
+Release bars
+------------
+
+``signoff run signoff/sgm_face.toml -D rev=short --release -j 3 --out build/signoff/release_sgm_face-short`` on the same database ended ``SIGNOFF PASS sgm_face-short: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with setup +1.7 ps and hold +2.4 ps as in the recorded run. The same run with ``-D rev=full`` on the full partition of commit bac6e6b ended ``SIGNOFF PASS sgm_face-full: 29 passed`` with setup +6.1 ps and hold +3.4 ps. Neither run recorded figures.

@@ -346,3 +346,13 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 72 at 20% of the first pass, after 20 minutes on 4 threads (4,149 neighbours kept their guides)
      - copy of the tenth pass's routed database
      - top_route.rst
+   * - sgm_top, twelfth pass with the launch flavours in its route ECO
+     - 58a4f57
+     - GDS and sign-off
+     - +24.8 at sign-off
+     - 0
+     - met at sign-off (+6.0 and +9.3 on the two scan links in the flow's extraction)
+     - 0
+     - 0 (the detailed route of the twelfth pass)
+     - 24,444 cells, 4,242.4 um2 of cells, 5,092 hold buffers; 365 pins over the slew limit at SS
+     - top_route.rst

@@ -4,7 +4,7 @@ Onshore-SGM is the omnidirectional semi-global stereo matcher of a robot depth c
 
 ![Routed sgm_top, twelfth pass: six partitions in two columns around the spine, the seam buses on M7 over them, no routing violation](runs/sgm_top_route.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The partition `sgm_face` is signed off in both revisions: in `full` it ends SIGNOFF PASS at commit bac6e6b (setup +6.1 ps, hold +3.4 ps, port skew 46.2 ps against 55.6 ps, runs/face_route.rst), and in `short`, carried over from that placement with the Abacus legalizer, at commit 00edb62 (setup +1.7 ps, hold +2.4 ps, runs/face_carry_over.rst), where it also passes the release bars (`--release`). The top `sgm_top` in revision `full` was routed in its twelfth pass (commit 09acff8, route ECO of 2971076) without a routing violation: routing, LVS and the sampled DRC pass, and so do setup (+24.8 ps), clocks, IR drop (1.357%), crossings, equivalence, bench and mutants. Its sign-off stays open on hold at FF on two scan links between clock branches (-5.0 ps) and on 365 pins over the slew limit, mostly partition inputs at the end of M7 seam runs over a partition row (runs/top_route.rst). The short top is placed and globally routed, with setup -95.0 ps at its global route, and was in its detailed route at this record.
+The design is **not signed off**, and release 1.0 has not been made. The partition `sgm_face` is signed off in both revisions: in `full` it ends SIGNOFF PASS at commit bac6e6b (setup +6.1 ps, hold +3.4 ps, port skew 46.2 ps against 55.6 ps, runs/face_route.rst), and in `short`, carried over from that placement with the Abacus legalizer, at commit 00edb62 (setup +1.7 ps, hold +2.4 ps, runs/face_carry_over.rst), where it also passes the release bars (`--release`). The top `sgm_top` in revision `full` was routed in its twelfth pass (commit 09acff8) without a routing violation, and its route ECO (commit 58a4f57) mends the last hold misses by flavour: routing, LVS, the sampled DRC, setup (+24.8 ps) and hold in both modes at every corner, clocks, IR drop (1.357%), crossings, equivalence, bench and mutants pass. Its sign-off stays open on 365 pins over the slew limit, mostly partition inputs at the end of M7 seam runs over a partition row, which three attempts have not closed (runs/top_route.rst). The short top is placed and globally routed, with setup -95.0 ps at its global route, and was in its detailed route at this record.
 
 ## Targets and measured results
 
@@ -13,10 +13,10 @@ Revision `full`, with the partition of revision `short` where a row names it. Ev
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
 | core clock, partition | 900 MHz at SS, 0.63 V, 100 C, 5% OCV | full: setup +6.1 ps at SS (`seam_w_data[91]`), hold +3.4 ps at FF; short: setup +1.7 ps, hold +2.4 ps | `signoff run signoff/sgm_face.toml -D rev=... --record`: full at bac6e6b (runs/face_route.rst), short at 00edb62 (runs/face_carry_over.rst) | met in both revisions |
-| core clock, top | same | twelfth pass, on the signed-off partition's final views: setup +24.8 ps at SS; hold -5.0 ps at FF on 2 scan links between clock branches | `signoff run signoff/sgm_top.toml -D rev=full --record`, twelfth pass, runs/top_route.rst | open: hold |
-| flat timing | same, across both levels | twelfth pass: setup +11.4 ps at SS; hold -5.0 ps at FF on 9 endpoints (the 2 scan links, and 7 input registers of `u_face0` at up to -4.4 ps, which neither level's sign-off shows) | `make flat-timing`, twelfth pass | open: hold |
-| scan shift clock | 100 MHz, exclusive | partition: met in mode `shift`; top, twelfth pass: setup met, hold as above | same runs | open with the top's hold |
-| scan chains, reset | every chain shifts; no control output unknown after reset | tenth pass's final netlists with the signed-off partition: `make four-state-netlist` passes 15 of 15 (1,573 s); `make scan-shift-top` passes (8 chains of 4,313 to 4,320 flops, 2,868 s); twelfth pass: running at this record | tenth pass (runs/top_route.rst) | met on the tenth pass |
+| core clock, top | same | twelfth pass, on the signed-off partition's final views: setup +24.8 ps at SS; hold met at FF in both modes after the launch flavours (-5.0 ps on 2 scan links before) | `signoff run signoff/sgm_top.toml -D rev=full --record`, twelfth pass at 58a4f57, runs/top_route.rst | met |
+| flat timing | same, across both levels | twelfth pass: setup +11.4 ps at SS; hold -4.4 ps at FF on 7 input registers of `u_face0`, launched by the top's extra input stage of row 0, which neither level's sign-off shows | `make flat-timing`, twelfth pass at 58a4f57 | open: hold |
+| scan shift clock | 100 MHz, exclusive | partition: met in mode `shift`; top, twelfth pass: setup and hold met in mode `shift` | same runs | met |
+| scan chains, reset | every chain shifts; no control output unknown after reset | twelfth pass's final netlists with the signed-off partition: `make four-state-netlist` passes 15 of 15 (1,703 s); `make scan-shift-top` passes (8 chains of 4,313 to 4,320 flops, 3,154 s) | twelfth pass (runs/top_route.rst) | met |
 | port skew, clock slew | within 55.6 ps of the mean, 60 ps | partition full: port skew 46.2 ps at SS, clock pin slew 55.5 ps at TT; short: 44.1 ps, 48.2 ps; top, twelfth pass: 26.8 ps at FF, 47.2 ps at TT | bac6e6b; 00edb62; twelfth pass | met |
 | slew, capacitance | Liberty limits (320 ps), 200 ps at partition inputs | partition full passes (worst 317.7 ps), short passes (314.1 ps); top, twelfth pass: 365 pins over at SS, 196 of them partition inputs at the end of M7 runs over a row (0.26 fF/um extracted); capacitance passes | bac6e6b; 00edb62; twelfth pass (runs/top_route.rst) | open at the top after three attempts |
 | static IR drop | 1.2% partition, 1.8% top, 3% together | partition full 0.659%, short 0.797%; top, twelfth pass, 1.357%; 2.016% together at the worst partition's supply pins (`scripts/ir_sum.py`) | bac6e6b; 00edb62; twelfth pass | met |
@@ -31,7 +31,7 @@ Revision `full`, with the partition of revision `short` where a row names it. Ev
 
 ## Status
 
-Closed in this revision: RTL and bench, constraints by mode, the partition flow to GDS with its route ECO on extracted wires, the partition signed off in both revisions (the short one also under the release bars), the top's flow to GDS with the channel repeaters, the side pin routes that keep the level crossings on M4 and a routed top without violations, the partition views at the top's slew budget, the Abacus legalizer and the short partition's carry-over, the short top's floorplan in chip coordinates, the pin comparison, port timing tables of the partition in both revisions and the hand-off targets. Open items, each with its figure, are in `signoff/pending`: at the top, hold on two scan links and slew at the end of M7 runs over a row; flat timing's hold; the sampled DRC (a fault of the command); the short top, which has not been signed off; and the hold buffer count. `make signoff` from a clean checkout has not been run on the current commit, and release 1.0 waits for the short top. `make test` passed 10 of 10 steps through `.ci/run` in a fresh clone with an empty HOME at commit 1647ab5; later commits change the top's flow after its synthesis, which the test does not run, and records and documents.
+Closed in this revision: RTL and bench, constraints by mode, the partition flow to GDS with its route ECO on extracted wires, the partition signed off in both revisions (the short one also under the release bars), the top's flow to GDS with the channel repeaters, the side pin routes that keep the level crossings on M4 and a routed top without violations, the partition views at the top's slew budget, the Abacus legalizer and the short partition's carry-over, the short top's floorplan in chip coordinates, the pin comparison, port timing tables of the partition in both revisions and the hand-off targets. Open items, each with its figure, are in `signoff/pending`: at the top, slew at the end of M7 runs over a row; flat timing's hold at `u_face0`'s inputs; the sampled DRC (a fault of the command); the short top, which has not been signed off; and the hold buffer count. Both partitions also pass `signoff run --release` (SIGNOFF PASS in revisions `full` and `short`). `make signoff` from a clean checkout has not been run on the current commit, and release 1.0 waits for the short top. `make test` passed 10 of 10 steps through `.ci/run` in a fresh clone with an empty HOME at commit 1647ab5; later commits change the top's flow after its synthesis, which the test does not run, and records and documents.
 
 ## RTL freeze
 
