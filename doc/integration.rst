@@ -143,7 +143,7 @@ Reset
 Scan and test mode
 ------------------
 
-Hold ``test_mode`` and ``scan_en`` low in operation. With ``test_mode`` high every register is clocked by ``scan_clk``. With ``scan_en`` also high the eight chains shift from ``scan_in[k]`` to ``scan_out[k]``. Each chain runs through the six partitions and the top's own registers, with a lockup latch where it leaves a partition. In the tenth pass the chains hold 4,313 to 4,320 flops each, and ``make scan-shift-top`` flushed all eight on the final netlist. Every gated register shifts, because each clock gate's test enable is ``scan_en``.
+Hold ``test_mode`` and ``scan_en`` low in operation. With ``test_mode`` high every register is clocked by ``scan_clk``. With ``scan_en`` also high the eight chains shift from ``scan_in[k]`` to ``scan_out[k]``. Each chain runs through the six partitions and the top's own registers, with a lockup latch where it leaves a partition. In the twelfth pass of revision ``full`` the chains hold 4,313 to 4,320 flops each, and ``make scan-shift-top`` flushed all eight on the final netlist. Every gated register shifts, because each clock gate's test enable is ``scan_en``.
 
 Hand-off views
 --------------
