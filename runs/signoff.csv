@@ -37,7 +37,7 @@ sgm_top-full,core_area_um2,355715
 sgm_top-full,die_area_um2,356000
 sgm_top-full,excepted_endpoints,104
 sgm_top-full,exceptions,11
-sgm_top-full,hold_slack_ns,-0.005025
+sgm_top-full,hold_slack_ns,0.005368
 sgm_top-full,max_delays_ns,1.111
 sgm_top-full,period_ns,1.111
 sgm_top-full,power_mw,462.741

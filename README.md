@@ -13,7 +13,7 @@ Revision `full`, with the partition of revision `short` where a row names it. Ev
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
 | core clock, partition | 900 MHz at SS, 0.63 V, 100 C, 5% OCV | full: setup +6.1 ps at SS (`seam_w_data[91]`), hold +3.4 ps at FF; short: setup +1.7 ps, hold +2.4 ps | `signoff run signoff/sgm_face.toml -D rev=... --record`: full at bac6e6b (runs/face_route.rst), short at 00edb62 (runs/face_carry_over.rst) | met in both revisions |
-| core clock, top | same | twelfth pass, on the signed-off partition's final views: setup +24.8 ps at SS; hold met at FF in both modes after the launch flavours (-5.0 ps on 2 scan links before) | `signoff run signoff/sgm_top.toml -D rev=full --record`, twelfth pass at 58a4f57, runs/top_route.rst | met |
+| core clock, top | same | twelfth pass, on the signed-off partition's final views: setup +24.8 ps at SS; hold +5.4 ps, met in both modes at every corner after the launch flavours (-5.0 ps on 2 scan links before) | `signoff run signoff/sgm_top.toml -D rev=full --record`, twelfth pass at 58a4f57, runs/top_route.rst | met |
 | flat timing | same, across both levels | twelfth pass: setup +11.4 ps at SS; hold -4.4 ps at FF on 7 input registers of `u_face0`, launched by the top's extra input stage of row 0, which neither level's sign-off shows | `make flat-timing`, twelfth pass at 58a4f57 | open: hold |
 | scan shift clock | 100 MHz, exclusive | partition: met in mode `shift`; top, twelfth pass: setup and hold met in mode `shift` | same runs | met |
 | scan chains, reset | every chain shifts; no control output unknown after reset | twelfth pass's final netlists with the signed-off partition: `make four-state-netlist` passes 15 of 15 (1,703 s); `make scan-shift-top` passes (8 chains of 4,313 to 4,320 flops, 3,154 s) | twelfth pass (runs/top_route.rst) | met |
@@ -21,7 +21,7 @@ Revision `full`, with the partition of revision `short` where a row names it. Ev
 | slew, capacitance | Liberty limits (320 ps), 200 ps at partition inputs | partition full passes (worst 317.7 ps), short passes (314.1 ps); top, twelfth pass: 365 pins over at SS, 196 of them partition inputs at the end of M7 runs over a row (0.26 fF/um extracted); capacitance passes | bac6e6b; 00edb62; twelfth pass (runs/top_route.rst) | open at the top after three attempts |
 | static IR drop | 1.2% partition, 1.8% top, 3% together | partition full 0.659%, short 0.797%; top, twelfth pass, 1.357%; 2.016% together at the worst partition's supply pins (`scripts/ir_sum.py`) | bac6e6b; 00edb62; twelfth pass | met |
 | routing, LVS | no violation | partitions: none in either revision; top, twelfth pass: 0 routing violations, 0 shorts, 0 opens | bac6e6b, 00edb62; twelfth pass | met |
-| DRC | no marker of the kit's deck | partitions and top (twelfth pass): none outside the 18 rules that stock blocks break too, on the windows that the command samples (735 of the top's 3,672); the project's whole-die run of the deck does not finish (latch-up rule past 4,842 s on the partition) | twelfth pass; runs/drc_full.rst | met on the sampled windows; the rest open (tool) |
+| DRC | no marker of the kit's deck | partitions and top (twelfth pass, before and after the launch flavours): none outside the 18 rules that stock blocks break too, on the windows that the command samples (735 of the top's 3,672); the project's whole-die run of the deck does not finish (latch-up rule past 4,842 s on the partition) | twelfth pass; runs/drc_full.rst | met on the sampled windows; the rest open (tool) |
 | channel load | no global-route overflow, about 80% of usable tracks | twelfth pass: overflow 0; worst columns north margin 115.4%, C01 85.2%, C12 71.9%, south 38.8% | twelfth pass, runs/top_route.rst | overflow met; north margin over plan |
 | throughput, latency | 291.3 us (262,128 + L cycles), constant L at most 40 | 291.26 us, 33 cycles on every face | bench `test=workload`, 20d0b53; again in the twelfth pass's sign-off | met on RTL |
 | cells | plan corrected to 43,000 routed a partition and about 279,000 for the block | partition 46,030 routed (33,536 synthesized), 9,978 of them hold buffers, 6,885 on SRAM inputs; top 24,444 routed (9,406 synthesized), 5,092 of them hold buffers, 2,884 behind input ports; block 300,624 (`scripts/vt_share.tcl`) | bac6e6b; twelfth pass; doc/specification.rst, section Planned size | 8% over the block plan, in hold buffers |
