@@ -308,12 +308,12 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - top_route.rst
    * - sgm_top, revision short, placement with the port buffers put back
      - 193ebc5
-     - detailed route (started)
+     - detailed route, running in its fourteenth iteration at this record
      - -225.7 at placement, -287.0 after the tree, -95.0 at global route
      - -551.2 at placement, -396.5 at global route
      - +2.8 after the tree, +9.7 at global route
      - 0
-     - 6,021 after the first pass, 1,211 after the second
+     - 6,021 after the first iteration, 1,211, 601, 194, 144, 140, 128, 95, 87, 86, 36, 35 and 12 after the thirteenth
      - 138 port buffers moved back (farthest 621.7 um); 1,177 channel repeaters; channels north 121.9%, C01 123.8%, C12 92.9%
      - top_route.rst
    * - sgm_top, twelfth pass: side pins kept on M4
