@@ -208,7 +208,7 @@ which runs ``scripts/port_timing.py`` with one openroad session for each corner 
 Pin comparison
 --------------
 
-Both revisions must have the same pins on the edges that the short outline keeps. At both levels the west, east and north pins are compared from the north-west corner, which both outlines share. Each must have the same name, layer, size and position. The south pins must have the same names in the same order from west to east, on the same layers. The partition keeps the same edges as the top, because its west and east pins are placed at distances from its north edge.
+Both revisions must have the same pins on the edges that the short outline keeps. At the top the west, east and north pins are compared from the north-west corner, which both outlines share: each must have the same name, layer, size and position. The south pins must have the same names in the same order from west to east, on the same layers. The partition keeps its north pins in place and its south pins in order; its west and east pins move with the short outline's SRAM rows, so they are not compared.
 
 .. code-block:: sh
 
@@ -220,4 +220,6 @@ This compares ``build/LEVEL/full/results/6_final.odb`` with ``build/LEVEL/short/
 
    PINS_FULL=a.odb PINS_SHORT=b.odb openroad -exit -no_init scripts/compare_pins.tcl
 
-It prints one line for each edge and a verdict, and exits with 0 when the kept edges match, 1 on a difference and 2 when it cannot run (a missing or unreadable database, or a pin that is unplaced or lies on no single edge). On a copy of the routed partition with ``pix_data[10]`` moved 0.144 um south, it reports that one west pin differs and exits with 1 (commit 65a58b7).
+``PINS_KEPT`` and ``PINS_ORDERED`` name the edges compared by place and by order (by default ``west east north`` and ``south``). It prints one line for each edge and a verdict, and exits with 0 when the kept edges match, 1 on a difference and 2 when it cannot run (a missing or unreadable database, or a pin that is unplaced or lies on no single edge). On a copy of the routed partition with ``pix_data[10]`` moved 0.144 um south, it reports that one west pin differs and exits with 1 (commit 65a58b7).
+
+The first comparison of two routed revisions found every west and east pin of the short top 6 nm south of its place in revision ``full`` (786 of 811 pins), while the partition's kept edges match. The platform's configuration had replaced the top's track script, so the short outline's M4 tracks started 6 nm off the full outline's; the top's make targets now give the track script on the command line, and a floorplan of the short top made that way has the full outline's M4 tracks. The short top must be built again from its floorplan before the comparison can pass.

@@ -2,7 +2,9 @@
 
 # Run in openroad with the two routed databases of one level:
 #   PINS_FULL=... PINS_SHORT=... openroad -exit -no_init scripts/compare_pins.tcl
-# Exit status 0 when the kept edges match, 1 on a difference, 2 when the comparison cannot run.
+# PINS_KEPT lists the edges whose pins keep their place (default: west east north) and PINS_ORDERED those whose
+# pins keep their order (default: south); other edges are not compared. Exit status 0 when the kept edges
+# match, 1 on a difference, 2 when the comparison cannot run.
 
 proc fail_to_run {text} {
     puts "compare_pins: ERROR $text"
@@ -112,7 +114,19 @@ proc describe {shapes} {
 }
 
 # Compare the kept edges pin by pin
-foreach edge {west east north} {
+set kept [expr {[info exists ::env(PINS_KEPT)] && $::env(PINS_KEPT) ne "" ? $::env(PINS_KEPT) : {west east north}}]
+set ordered [expr {[info exists ::env(PINS_ORDERED)] && $::env(PINS_ORDERED) ne "" ? $::env(PINS_ORDERED) : {south}}]
+foreach edge [concat $kept $ordered] {
+    if {$edge ni {west east north south}} {
+        fail_to_run "PINS_KEPT or PINS_ORDERED names $edge, which is no edge"
+    }
+}
+foreach edge {west east north south} {
+    if {$edge ni $kept && $edge ni $ordered} {
+        puts "compare_pins: $edge edge not compared, since the short outline keeps neither its pins' places nor their order"
+    }
+}
+foreach edge $kept {
     set compared 0
     set before $differences
     dict for {name pin} $full_pins {
@@ -138,35 +152,41 @@ foreach edge {west east north} {
     puts "compare_pins: $edge edge, $compared pins compared from the north-west corner, [expr {$differences - $before}] differ"
 }
 
-# Compare the south edge by order and layer
-proc south_order {pins} {
+# Compare the other edges by order and layer
+# The south edge is read west to east, the side edges north to south.
+proc edge_order {pins edge} {
     set order {}
     dict for {name pin} $pins {
-        lassign $pin edge shapes
-        if {$edge ne "south"} continue
-        lassign [lindex $shapes 0] layer x
-        lappend order [list $x $name [lsort -unique [lmap shape $shapes {lindex $shape 0}]]]
+        lassign $pin pin_edge shapes
+        if {$pin_edge ne $edge} continue
+        lassign [lindex $shapes 0] layer x y
+        set key [expr {$edge in {north south} ? $x : $y}]
+        lappend order [list $key $name [lsort -unique [lmap shape $shapes {lindex $shape 0}]]]
     }
     return [lsort -integer -index 0 [lsort -index 1 $order]]
 }
 
-set full_south [south_order $full_pins]
-set short_south [south_order $short_pins]
-set before $differences
-if {[llength $full_south] != [llength $short_south]} {
-    differ "south edge holds [llength $full_south] pins in full and [llength $short_south] in short"
-}
-foreach full_pin $full_south short_pin $short_south {
-    lassign $full_pin full_x full_name full_layers
-    lassign $short_pin short_x short_name short_layers
-    if {$full_name ne $short_name} {
-        differ "south edge order: full has [expr {$full_name eq {} ? {nothing} : $full_name}] where short has\
-            [expr {$short_name eq {} ? {nothing} : $short_name}]"
-    } elseif {$full_layers ne $short_layers} {
-        differ "south pin $full_name is on $full_layers in full and on $short_layers in short"
+foreach edge $ordered {
+    if {$edge in $kept} continue
+    set full_order [edge_order $full_pins $edge]
+    set short_order [edge_order $short_pins $edge]
+    set before $differences
+    if {[llength $full_order] != [llength $short_order]} {
+        differ "$edge edge holds [llength $full_order] pins in full and [llength $short_order] in short"
     }
+    foreach full_pin $full_order short_pin $short_order {
+        lassign $full_pin - full_name full_layers
+        lassign $short_pin - short_name short_layers
+        if {$full_name ne $short_name} {
+            differ "$edge edge order: full has [expr {$full_name eq {} ? {nothing} : $full_name}] where short has\
+                [expr {$short_name eq {} ? {nothing} : $short_name}]"
+        } elseif {$full_layers ne $short_layers} {
+            differ "$edge pin $full_name is on $full_layers in full and on $short_layers in short"
+        }
+    }
+    set direction [expr {$edge in {north south} ? "west to east" : "north to south"}]
+    puts "compare_pins: $edge edge, [llength $full_order] pins compared by order $direction, [expr {$differences - $before}] differ"
 }
-puts "compare_pins: south edge, [llength $full_south] pins compared by order west to east, [expr {$differences - $before}] differ"
 
 # Give the verdict
 set total [dict size $full_pins]

@@ -4,7 +4,13 @@
 
 # Pin comparison of the two revisions
 # Both levels are compared, and the target fails if either level lacks a routed database of either revision.
+# The top keeps its west, east and north pins in place and its south pins in order. The partition keeps its north
+# pins in place and its south pins in order; its side pins move with the short outline's SRAM rows (the
+# specification's partition floorplan), and the rail clearance reorders neighbours among them, so they are not
+# compared.
 PIN_LEVELS = sgm_face sgm_top
+PINS_KEPT_sgm_face = north
+PINS_KEPT_sgm_top = west east north
 
 compare-pins:
 	@missing=0; \
@@ -19,8 +25,9 @@ compare-pins:
 	@failed=""; \
 	for level in $(PIN_LEVELS); do \
 		echo "compare-pins: $$level"; \
+		if [ $$level = sgm_face ]; then kept="$(PINS_KEPT_sgm_face)"; else kept="$(PINS_KEPT_sgm_top)"; fi; \
 		PINS_FULL=build/$$level/full/results/6_final.odb PINS_SHORT=build/$$level/short/results/6_final.odb \
-			openroad -exit -no_init -threads 1 -no_splash scripts/compare_pins.tcl || failed="$$failed $$level"; \
+			PINS_KEPT="$$kept" openroad -exit -no_init -threads 1 -no_splash scripts/compare_pins.tcl || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "compare-pins: FAIL at$$failed"; exit 1; fi; \
 	echo "compare-pins: PASS at both levels"

@@ -8,12 +8,13 @@ TOP_VIEWS = build/sgm_face/$(REV)/views
 TOP_CORES ?= 8
 
 # Run ORFS on the top
-# The platform sets DONT_USE_CELLS itself, so the list is given here on make's command line. DFFHQx4 has no
-# scan twin.
+# The platform sets DONT_USE_CELLS and MAKE_TRACKS itself, so both are given here on make's command line.
+# DFFHQx4 has no scan twin. With the platform's track script the short outline's M4 tracks started 6 nm off the
+# full outline's, and every west and east pin of the short top with them.
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/sgm_top/config.mk REV=$(REV) \
 	WORK_HOME=$(TOP_WORK) RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_WORK)/logs \
 	REPORTS_DIR=$(TOP_REPORTS) OBJECTS_DIR=$(TOP_WORK)/objects NUM_CORES=$(TOP_CORES) \
-	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' MAKE_TRACKS=flow/sgm_top/tracks.tcl
 
 # Partition database for the views
 # The most advanced stage of the partition's own run wins; FACE_DB= on the command line overrides it.

@@ -4,11 +4,11 @@ Onshore-SGM is the omnidirectional semi-global stereo matcher of a robot depth c
 
 ![Routed sgm_top, twelfth pass: six partitions in two columns around the spine, the seam buses on M7 over them, no routing violation](runs/sgm_top_route.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The partition `sgm_face` is signed off in both revisions: in `full` it ends SIGNOFF PASS at commit bac6e6b (setup +6.1 ps, hold +3.4 ps, port skew 46.2 ps against 55.6 ps, runs/face_route.rst), and in `short`, carried over from that placement with the Abacus legalizer, at commit 00edb62 (setup +1.7 ps, hold +2.4 ps, runs/face_carry_over.rst), and both pass the release bars (`signoff run --release`). The top `sgm_top` in revision `full` was routed in its twelfth pass (commit 09acff8) without a routing violation, and its route ECO (commit 58a4f57) mends the last hold misses by flavour: routing, LVS, the sampled DRC, setup (+24.8 ps) and hold in both modes at every corner, clocks, IR drop (1.357%), crossings, equivalence, bench and mutants pass. Its sign-off stays open on 365 pins over the slew limit, mostly partition inputs at the end of M7 seam runs over a partition row, which three attempts have not closed (runs/top_route.rst). The short top is placed and globally routed, with setup -95.0 ps at its global route; its detailed route was at 12 violations after thirteen iterations on 4 threads when this was recorded, so it has no routed database yet.
+The design is **not signed off**, and release 1.0 has not been made. The partition `sgm_face` is signed off in both revisions: in `full` it ends SIGNOFF PASS at commit bac6e6b (setup +6.1 ps, hold +3.4 ps, port skew 46.2 ps against 55.6 ps, runs/face_route.rst), and in `short`, carried over from that placement with the Abacus legalizer, at commit 00edb62 (setup +1.7 ps, hold +2.4 ps, runs/face_carry_over.rst), and both pass the release bars (`signoff run --release`). The top `sgm_top` in revision `full` was routed in its twelfth pass (commit 09acff8) without a routing violation, and its route ECO (commit 58a4f57) mends the last hold misses by flavour: routing, LVS, the sampled DRC, setup (+24.8 ps) and hold in both modes at every corner, clocks, IR drop (1.357%), crossings, equivalence, bench and mutants pass. Its sign-off stays open on 365 pins over the slew limit, mostly partition inputs at the end of M7 seam runs over a partition row, which three attempts have not closed (runs/top_route.rst). The short top was routed with 7 violations left and setup -95.0 ps at its global route, and the first pin comparison of the two routed revisions found its west and east pins 6 nm off their places in `full`, because the platform's track script had replaced the top's; the make targets now pass the top's script, and the short top must be built again from its floorplan (runs/top_route.rst).
 
 ## Targets and measured results
 
-Revision `full`, with the partition of revision `short` where a row names it. Every figure names its run and commit; routed figures come from `signoff run` (extracted parasitics, SS/TT/FF, 5% OCV). Top figures of the twelfth pass were measured on the signed-off partition's final views (commits 09acff8 to 58a4f57, runs/top_route.rst); the short top has no routed figures yet. Sign-off names each level and revision apart (`sgm_face-full`, `sgm_face-short`, `sgm_top-full`), each with its own record in `runs/signoff.csv`.
+Revision `full`, with the partition of revision `short` where a row names it. Every figure names its run and commit; routed figures come from `signoff run` (extracted parasitics, SS/TT/FF, 5% OCV). Top figures of the twelfth pass were measured on the signed-off partition's final views (commits 09acff8 to 58a4f57, runs/top_route.rst); the short top has no signed-off figures. Sign-off names each level and revision apart (`sgm_face-full`, `sgm_face-short`, `sgm_top-full`), each with its own record in `runs/signoff.csv`.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
@@ -31,7 +31,7 @@ Revision `full`, with the partition of revision `short` where a row names it. Ev
 
 ## Status
 
-Closed in this revision: RTL and bench, constraints by mode, the partition flow to GDS with its route ECO on extracted wires, the partition signed off in both revisions (the short one also under the release bars), the top's flow to GDS with the channel repeaters, the side pin routes that keep the level crossings on M4 and a routed top without violations, the partition views at the top's slew budget, the Abacus legalizer and the short partition's carry-over, the short top's floorplan in chip coordinates, the pin comparison, port timing tables of the partition in both revisions and the hand-off targets. Open items, each with its figure, are in `signoff/pending`: at the top, slew at the end of M7 runs over a row; flat timing's hold at `u_face0`'s inputs; the sampled DRC (a fault of the command); the short top, which has not been signed off; and the hold buffer count. Both partitions also pass `signoff run --release` (SIGNOFF PASS in revisions `full` and `short`). `make signoff` from a clean checkout has not been run on the current commit, and release 1.0 waits for the short top. `make test` passed 10 of 10 steps through `.ci/run` in a fresh clone with an empty HOME at commit 1647ab5; later commits change the top's flow after its synthesis, which the test does not run, and records and documents.
+Closed in this revision: RTL and bench, constraints by mode, the partition flow to GDS with its route ECO on extracted wires, the partition signed off in both revisions (the short one also under the release bars), the top's flow to GDS with the channel repeaters, the side pin routes that keep the level crossings on M4 and a routed top without violations, the partition views at the top's slew budget, the Abacus legalizer and the short partition's carry-over, the pin comparison (it passes at the partition and fails at the short top, which is to be rebuilt), port timing tables of the partition in both revisions and of the full top, and the hand-off targets. Open items, each with its figure, are in `signoff/pending`: at the top, slew at the end of M7 runs over a row; flat timing's hold at `u_face0`'s inputs; the sampled DRC (a fault of the command); the short top, whose side pins are 6 nm off and which has not been signed off; and the hold buffer count. Both partitions also pass `signoff run --release` (SIGNOFF PASS in revisions `full` and `short`). `make signoff` from a clean checkout has not been run on the current commit, and release 1.0 waits for the short top. `make test` passed 10 of 10 steps through `.ci/run` in a fresh clone with an empty HOME at commit 1647ab5; later commits change the top's flow after its synthesis, which the test does not run, and records and documents.
 
 ## RTL freeze
 
