@@ -4,7 +4,7 @@ Onshore-SGM is the omnidirectional semi-global stereo matcher of a robot depth c
 
 ![Routed sgm_top, twelfth pass: six partitions in two columns around the spine, the seam buses on M7 over them, no routing violation](runs/sgm_top_route.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The partition `sgm_face` is signed off in both revisions: in `full` it ends SIGNOFF PASS at commit bac6e6b (setup +6.1 ps, hold +3.4 ps, port skew 46.2 ps against 55.6 ps, runs/face_route.rst), and in `short`, carried over from that placement with the Abacus legalizer, at commit 00edb62 (setup +1.7 ps, hold +2.4 ps, runs/face_carry_over.rst), and both pass the release bars (`signoff run --release`). The top `sgm_top` in revision `full` was routed in its twelfth pass (commit 09acff8) without a routing violation, and its route ECO (commit 58a4f57) mends the last hold misses by flavour: routing, LVS, the sampled DRC, setup (+24.8 ps) and hold in both modes at every corner, clocks, IR drop (1.357%), crossings, equivalence, bench and mutants pass. Its sign-off stays open on 365 pins over the slew limit, mostly partition inputs at the end of M7 seam runs over a partition row, which three attempts have not closed (runs/top_route.rst). The short top was routed with 7 violations left and setup -95.0 ps at its global route, and the first pin comparison of the two routed revisions found its west and east pins 6 nm off their places in `full`, because the platform's track script had replaced the top's; the make targets now pass the top's script, and the short top must be built again from its floorplan (runs/top_route.rst).
+The design is **not signed off**, and release 1.0 has not been made. The partition `sgm_face` is signed off in both revisions: in `full` it ends SIGNOFF PASS at commit bac6e6b (setup +6.1 ps, hold +3.4 ps, port skew 46.2 ps against 55.6 ps, runs/face_route.rst), and in `short`, carried over from that placement with the Abacus legalizer, at commit 00edb62 (setup +1.7 ps, hold +2.4 ps, runs/face_carry_over.rst), and both pass the release bars (`signoff run --release`). The top `sgm_top` in revision `full` was routed in its twelfth pass (commit 09acff8) without a routing violation, and its route ECO (commit 58a4f57) mends the last hold misses by flavour: routing, LVS, the sampled DRC, setup (+24.8 ps) and hold in both modes at every corner, clocks, IR drop (1.357%), crossings, equivalence, bench and mutants pass. Its sign-off stays open on 365 pins over the slew limit, mostly partition inputs at the end of M7 seam runs over a partition row, which three attempts have not closed (runs/top_route.rst). The short top was routed with 7 violations left and setup -95.0 ps at its global route, and the first pin comparison of the two routed revisions found its west and east pins 6 nm off their places in `full`, because the platform's track script had replaced the top's; the make targets now pass the top's script, and the short top rebuilt from its floorplan that way has every kept pin in place (placed, not yet routed, runs/top_route.rst).
 
 ## Targets and measured results
 
