@@ -4,7 +4,7 @@ Onshore-SGM is the omnidirectional semi-global stereo matcher of a robot depth c
 
 ![Routed sgm_top, twelfth pass: six partitions in two columns around the spine, the seam buses on M7 over them, no routing violation](runs/sgm_top_route.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The partition `sgm_face` is signed off in both revisions: in `full` it ends SIGNOFF PASS at commit bac6e6b (setup +6.1 ps, hold +3.4 ps, port skew 46.2 ps against 55.6 ps, runs/face_route.rst), and in `short`, carried over from that placement with the Abacus legalizer, at commit 00edb62 (setup +1.7 ps, hold +2.4 ps, runs/face_carry_over.rst), and both pass the release bars (`signoff run --release`). The top `sgm_top` in revision `full` was routed in its twelfth pass (commit 09acff8) without a routing violation, and its route ECO (commit 58a4f57) mends the last hold misses by flavour: routing, LVS, the sampled DRC, setup (+24.8 ps) and hold in both modes at every corner, clocks, IR drop (1.357%), crossings, equivalence, bench and mutants pass. Its sign-off stays open on 365 pins over the slew limit, mostly partition inputs at the end of M7 seam runs over a partition row, which three attempts have not closed (runs/top_route.rst). The short top was routed with 7 violations left and setup -95.0 ps at its global route, and the first pin comparison of the two routed revisions found its west and east pins 6 nm off their places in `full`, because the platform's track script had replaced the top's; the make targets now pass the top's script, and the short top rebuilt from its floorplan that way has every kept pin in place (placed, not yet routed, runs/top_route.rst).
+The design is **not signed off**, and release 1.0 has not been made. The partition `sgm_face` is signed off in both revisions: in `full` it ends SIGNOFF PASS at commit bac6e6b (setup +6.1 ps, hold +3.4 ps, port skew 46.2 ps against 55.6 ps, runs/face_route.rst), and in `short`, carried over from that placement with the Abacus legalizer, at commit 00edb62 (setup +1.7 ps, hold +2.4 ps, runs/face_carry_over.rst), and both pass the release bars (`signoff run --release`). The top `sgm_top` in revision `full` was routed in its twelfth pass (commit 09acff8) without a routing violation, and its route ECO (commit 58a4f57) mends the last hold misses by flavour: routing, LVS, the sampled DRC, setup (+24.8 ps) and hold in both modes at every corner, clocks, IR drop (1.357%), crossings, equivalence, bench and mutants pass. Its sign-off stays open on 365 pins over the slew limit, mostly partition inputs at the end of M7 seam runs over a partition row, which three attempts have not closed (runs/top_route.rst). The short top was routed with 7 violations left and setup -95.0 ps at its global route, and the first pin comparison of the two routed revisions found its west and east pins 6 nm off their places in `full`, because the platform's track script had replaced the top's; the make targets now pass the top's script, and the short top rebuilt from its floorplan that way has every kept pin in place and reaches its global route at setup -33.3 ps without overflow (not yet routed, runs/top_route.rst).
 
 ## Targets and measured results
 
@@ -21,7 +21,7 @@ Revision `full`, with the partition of revision `short` where a row names it. Ev
 | slew, capacitance | Liberty limits (320 ps), 200 ps at partition inputs | partition full passes (worst 317.7 ps), short passes (314.1 ps); top, twelfth pass: 365 pins over at SS, 196 of them partition inputs at the end of M7 runs over a row (0.26 fF/um extracted); capacitance passes | bac6e6b; 00edb62; twelfth pass (runs/top_route.rst) | open at the top after three attempts |
 | static IR drop | 1.2% partition, 1.8% top, 3% together | partition full 0.659%, short 0.797%; top, twelfth pass, 1.357%; 2.016% together at the worst partition's supply pins (`scripts/ir_sum.py`) | bac6e6b; 00edb62; twelfth pass | met |
 | routing, LVS | no violation | partitions: none in either revision; top, twelfth pass: 0 routing violations, 0 shorts, 0 opens | bac6e6b, 00edb62; twelfth pass | met |
-| DRC | no marker of the kit's deck | partitions and top (twelfth pass, before and after the launch flavours): none outside the 18 rules that stock blocks break too, on the windows that the command samples (735 of the top's 3,672); the project's whole-die run of the deck does not finish (latch-up rule past 4,842 s on the partition) | twelfth pass; runs/drc_full.rst | met on the sampled windows; the rest open (tool) |
+| DRC | no marker of the kit's deck | partitions and top (twelfth pass, before and after the launch flavours): none outside the 18 rules that stock blocks break too, on the windows that the command samples (735 of the top's 3,672, and another 735 in a second draw); the project's whole-die run of the deck does not finish (latch-up rule past 4,842 s on the partition) | twelfth pass; runs/drc_full.rst | met on the sampled windows; the rest open (tool) |
 | channel load | no global-route overflow, about 80% of usable tracks | twelfth pass: overflow 0; worst columns north margin 115.4%, C01 85.2%, C12 71.9%, south 38.8% | twelfth pass, runs/top_route.rst | overflow met; north margin over plan |
 | throughput, latency | 291.3 us (262,128 + L cycles), constant L at most 40 | 291.26 us, 33 cycles on every face | bench `test=workload`, 20d0b53; again in the twelfth pass's sign-off | met on RTL |
 | cells | plan corrected to 43,000 routed a partition and about 279,000 for the block | partition 46,030 routed (33,536 synthesized), 9,978 of them hold buffers, 6,885 on SRAM inputs; top 24,444 routed (9,406 synthesized), 5,092 of them hold buffers, 2,884 behind input ports; block 300,624 (`scripts/vt_share.tcl`) | bac6e6b; twelfth pass; doc/specification.rst, section Planned size | 8% over the block plan, in hold buffers |
