@@ -6,27 +6,67 @@
 # 65 ps of setup inside the partition. Setup is therefore taken at the slew budget of the inputs, which the
 # Liberty also states as each input's max_transition, so that the next level's repair and sign-off hold its nets
 # to it. Hold is taken at a step, which gives the shortest delay.
+#
+# write_timing_model leaves out set_timing_derate, so each input's setup and hold values lack the 5% OCV on the
+# clock tree and data path inside the level (14.7 ps of hold at the full partition's pix_data[0] at FF, which
+# the top then missed in flat timing). Every data input's values are therefore timed again with the derates
+# and written into the view (derated_constraints below).
 proc write_budgeted_model {library cell path slew_budget} {
     set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
     set_input_transition -max $slew_budget $data_inputs
     set_input_transition -min 0 $data_inputs
     write_timing_model -library_name $library -cell_name $cell $path
+    lassign [derated_constraints $data_inputs] derated plain
 
     # State the budget on every data input
     set handle [open $path]
     set text [read $handle]
     close $handle
     set limited 0
+    set retimed 0
     set lines {}
     set pin_name {}
+    set check {}
+    set edge {}
     foreach line [split $text "\n"] {
+        if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin_name]} {
+            set check {}
+        }
+        regexp {^\s*timing_type : (\S+);} $line -> check
+        regexp {^\s*(rise|fall)_constraint} $line -> edge
+
+        # Put the derated value in place of the model's, after checking that the plain one equals it
+        if {[regexp {^(setup|hold)_} $check] && [regexp {^(\s*)values\("([^"]*)"\);} $line -> indent value]} {
+            if {![dict exists $derated $pin_name $check $edge] || ![string is double -strict $value]} {
+                utl::error FLW 890 "The view's $check $edge value of $pin_name ($value) has no path timed again\
+                    with the derates, or is not a single number."
+            }
+            set expected [dict get $plain $pin_name $check $edge]
+            if {abs($value - $expected) > 1.0} {
+                utl::error FLW 891 [format "The view's %s %s value of %s is %.2f ps, and timing it again without\
+                    derates gave %.2f ps; the input's paths were not read as write_timing_model reads them." \
+                    $check $edge $pin_name $value $expected]
+            }
+            set line [format {%svalues("%.5f");} $indent [dict get $derated $pin_name $check $edge]]
+            incr retimed
+        }
         lappend lines $line
-        regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin_name
         if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin_name ne "clk"} {
             lappend lines "${indent}max_transition : $slew_budget;"
             incr limited
         }
     }
+    set expected_count 0
+    dict for {pin_name checks} $derated {
+        dict for {check edges} $checks {
+            incr expected_count [dict size $edges]
+        }
+    }
+    if {$retimed != $expected_count} {
+        utl::error FLW 892 "The view $path took $retimed of $expected_count derated setup and hold values; the Liberty\
+            timing groups were not read."
+    }
+    utl::info FLW 893 "The view $path carries $retimed setup and hold values timed with the derates."
     if {$limited < [llength $data_inputs] / 2} {
         utl::error FLW 923 "The view $path states the slew budget on $limited of [llength $data_inputs] data\
             inputs; the Liberty pin format was not read."
@@ -35,4 +75,41 @@ proc write_budgeted_model {library cell path slew_budget} {
     puts -nonewline $handle [join $lines "\n"]
     close $handle
     return $limited
+}
+
+# Time every data input's setup and hold with and without the derates
+# An input launched at the clock port's edge with no delay and no uncertainty gives the view's values: hold is
+# the negative of the hold slack, and setup the period less the setup slack. The worst register behind each
+# input counts, for a rising and a falling input apart. The derates are removed for the second pass, whose
+# values must equal write_timing_model's.
+proc derated_constraints {data_inputs} {
+    set clock [get_clocks clk]
+    set period [get_property $clock period]
+    set_clock_uncertainty -setup 0 $clock
+    set_clock_uncertainty -hold 0 $clock
+    unset_input_delay $data_inputs
+    set_input_delay -clock $clock 0 $data_inputs
+    set results {}
+    foreach pass {derated plain} {
+        if {$pass eq "plain"} {
+            unset_timing_derate
+        }
+        set values [dict create]
+        foreach port $data_inputs {
+            set name [get_full_name $port]
+            foreach edge {rise fall} {
+                foreach {check delay} {hold_rising min setup_rising max} {
+                    set path [lindex [find_timing_paths -path_delay $delay -${edge}_from $port -group_path_count 1] 0]
+                    if {$path eq ""} continue
+                    set endpoint [get_full_name [get_property $path endpoint]]
+                    if {[get_ports -quiet $endpoint] ne ""} continue
+                    set slack [get_property $path slack]
+                    dict set values $name $check $edge [expr {$check eq "hold_rising" ? -$slack : $period - $slack}]
+                }
+            }
+        }
+        puts "timing view: timed [dict size $values] inputs, $pass"
+        lappend results $values
+    }
+    return $results
 }

@@ -77,29 +77,24 @@ proc repair_hold_flavours {margin_ps setup_guard_ps {rounds 8}} {
     return [dict size $swapped]
 }
 
-# Hold repair of register-to-register links by the launching register's flavour
+# Hold repair by the launching register's flavour
 # A scan link from one register straight into the next one's scan input has no cell that repair_hold_flavours
-# may change. Where such a link stays under margin_ps, its launching register takes the RVT flavour if every
-# path through its outputs keeps setup_guard_ps at the slow corner. Only such direct links are served, so that
-# few registers change; the round is undone if the worst setup slack falls below its value before or below zero.
-# On the twelfth pass two links between clock branches read -5.0 and -2.6 ps at FF, and +6.0 and +9.3 ps with
-# their launching registers in RVT, whose outputs kept 315 and 675 ps of setup slack.
+# may change, and a path whose cells are all RVT already has none left. Where such a path stays under
+# margin_ps, its launching register takes the RVT flavour if every path through its outputs keeps
+# setup_guard_ps at the slow corner. The round is undone if the worst setup slack falls below its value before
+# or below zero. On the twelfth pass two links between clock branches read -5.0 and -2.6 ps at FF, and +6.0 and
+# +9.3 ps with their launching registers in RVT, whose outputs kept 315 and 675 ps of setup slack.
 proc repair_hold_launch_flavours {margin_ps setup_guard_ps} {
     set setup_before [sta::worst_slack -max]
 
-    # Read the direct links first, since a later search invalidates the paths found
+    # Read the launching registers first, since a later search invalidates the paths found
     set launches {}
     foreach path [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 1000 \
         -endpoint_path_count 1] {
-        set cells {}
-        foreach point [get_property $path points] {
-            set cell [get_cells -quiet -of_objects [get_property $point pin]]
-            if {$cell ne "" && [lsearch -exact $cells [get_full_name $cell]] < 0} {
-                lappend cells [get_full_name $cell]
-            }
-        }
-        if {[llength $cells] == 2} {
-            lappend launches [lindex $cells 0]
+        set first [lindex [get_property $path points] 0]
+        set cell [get_cells -quiet -of_objects [get_property $first pin]]
+        if {$cell ne ""} {
+            lappend launches [get_full_name $cell]
         }
     }
 
@@ -128,8 +123,8 @@ proc repair_hold_launch_flavours {margin_ps setup_guard_ps} {
         utl::warn FLW 929 [format "Launch flavours: setup fell to %.2f ps, the change is undone." $setup_now]
         return 0
     }
-    utl::info FLW 928 "Launch flavours: [llength [lsort -unique $launches]] direct links under $margin_ps ps,\
-        [llength $undo] launching registers to RVT."
+    utl::info FLW 928 "Launch flavours: [llength [lsort -unique $launches]] launching cells of paths under\
+        $margin_ps ps, [llength $undo] registers to RVT."
     report_worst_slack -min
     report_worst_slack -max
     return [llength $undo]

@@ -37,7 +37,7 @@ source flow/sgm_top/clock_vt_balance.tcl
 source flow/sgm_top/hold_flavours.tcl
 repair_hold_flavours $::env(ECO_HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SETUP_GUARD)
 
-# Mend the direct register links by the launching register's flavour
+# Mend what is left by the launching register's flavour
 repair_hold_launch_flavours $::env(ECO_HOLD_SLACK_MARGIN) $::env(ECO_LAUNCH_SETUP_GUARD)
 
 # Write the new flavours for the second session

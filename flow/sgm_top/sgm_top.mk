@@ -26,7 +26,7 @@ FACE_DB ?= $(firstword $(foreach stage,$(TOP_FACE_STAGES),$(wildcard build/sgm_f
 # Partition views, one openroad session a corner
 top-abstract-face: $(TOP_VIEWS)/sgm_face_slow.lib $(TOP_VIEWS)/sgm_face_fast.lib $(TOP_VIEWS)/sgm_face_typical.lib
 
-$(TOP_VIEWS)/sgm_face_%.lib: $(FACE_DB) flow/sgm_top/views.tcl constraints/sgm_face.func.sdc
+$(TOP_VIEWS)/sgm_face_%.lib: $(FACE_DB) flow/sgm_top/views.tcl flow/common/timing_view.tcl constraints/sgm_face.func.sdc
 	@test -n "$(FACE_DB)" || { echo "top-abstract-face: no partition database under build/sgm_face/$(REV)/results"; exit 1; }
 	$(TOP_FLOW) run RUN_SCRIPT=flow/sgm_top/views.tcl RUN_LOG_NAME_STEM=views_$* \
 		FACE_DB=$(FACE_DB) VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS)
