@@ -87,7 +87,6 @@ proc derated_constraints {data_inputs} {
     set period [get_property $clock period]
     set_clock_uncertainty -setup 0 $clock
     set_clock_uncertainty -hold 0 $clock
-    unset_input_delay $data_inputs
     set_input_delay -clock $clock 0 $data_inputs
     set results {}
     foreach pass {derated plain} {

@@ -37,6 +37,10 @@ export TOP_ROW_NDR ?= 0
 # 5 ps at the fast corner where a cell on the path keeps 15 ps of setup slack at the slow corner. With 30 ps,
 # 14 paths of the eighth pass kept no cell to change and hold stayed at -4.9 ps.
 export ECO_HOLD_SETUP_GUARD = 15
+# Setup is mended to 10 ps at the slow corner by faster flavours where a cell keeps 15 ps of hold slack at
+# the fast corner; sign-off read the worst setup path 1.7 ps worse than the flow's extraction (thirteenth pass).
+export ECO_SETUP_FLAVOUR_MARGIN = 10
+export ECO_SETUP_HOLD_GUARD = 15
 # A launching register changes flavour only where every path through its outputs keeps 50 ps of setup slack,
 # since its clock-to-output delay moves all of them.
 export ECO_LAUNCH_SETUP_GUARD = 50

@@ -1,4 +1,4 @@
-# Hold repair by threshold voltage
+# Timing repair by threshold voltage
 
 # Slow the data paths of hold misses at the fast corner by giving their LVT and SLVT cells the RVT flavour
 # The kit's flavours of a cell share one layout, so the routed wires stay as they are. On each path the cell
@@ -128,4 +128,76 @@ proc repair_hold_launch_flavours {margin_ps setup_guard_ps} {
     report_worst_slack -min
     report_worst_slack -max
     return [llength $undo]
+}
+
+# Setup repair by threshold voltage
+# Speed the data paths of setup misses at the slow corner by giving their RVT and LVT cells the next faster
+# flavour (RVT to LVT, LVT to SLVT). Every gate and buffer on a path under margin_ps changes if its pins keep
+# hold_guard_ps of hold slack at the fast corner; registers and clock gates keep their flavour. A round that
+# makes the worst hold slack at the fast corner worse than before the repair, or than zero, is undone and
+# ends the repair. With the derated partition views, a scan input of u_face0 read -7.0 ps in mode func at SS
+# behind two LVT buffers (thirteenth pass, runs/top_route.rst).
+proc repair_setup_flavours {margin_ps hold_guard_ps {rounds 4}} {
+    set faster [dict create R L L SL]
+    set swapped [dict create]
+    set hold_before [sta::worst_slack -min]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set paths [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count 1000 \
+            -endpoint_path_count 1]
+        if {![llength $paths]} break
+
+        # Read every path's pins first, since a slack query invalidates the paths found
+        set path_pins {}
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                lappend path_pins [get_full_name [get_property $point pin]]
+            }
+        }
+        set chosen {}
+        foreach pin_name [lsort -unique $path_pins] {
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq ""} continue
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq ""} continue
+            set name [get_full_name $cell]
+            if {[dict exists $swapped $name] || [dict exists $chosen $name]} continue
+            if {![regexp {^(.+)_ASAP7_75t_(R|L)$} [get_property $cell ref_name] -> base flavour]} continue
+            if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $base]} continue
+            set master ${base}_ASAP7_75t_[dict get $faster $flavour]
+            if {[get_lib_cells -quiet */$master] eq ""} continue
+            set hold_kept 1
+            foreach cell_pin [get_pins -quiet -of_objects $cell] {
+                if {[catch {get_property $cell_pin slack_min} hold_slack] || $hold_slack eq ""} continue
+                if {$hold_slack < $hold_guard_ps} {
+                    set hold_kept 0
+                }
+            }
+            if {$hold_kept} {
+                dict set chosen $name $master
+            }
+        }
+
+        # Change the cells once every path is read
+        set undo {}
+        dict for {name master} $chosen {
+            lappend undo [list $name [get_property [get_cells $name] ref_name]]
+            replace_cell $name $master
+            dict set swapped $name $master
+        }
+        set hold_now [sta::worst_slack -min]
+        if {$hold_now < min($hold_before, 0.0)} {
+            foreach entry $undo {
+                replace_cell {*}$entry
+                dict unset swapped [lindex $entry 0]
+            }
+            utl::warn FLW 894 [format "Setup flavours, round %d: hold fell to %.2f ps, the round is undone." $round $hold_now]
+            break
+        }
+        utl::info FLW 895 "Setup flavours, round $round: [llength $paths] paths under $margin_ps ps, [llength $undo] cells faster."
+        if {![llength $undo]} break
+    }
+    report_checks -path_delay max -slack_max $margin_ps -group_path_count 20 -format end
+    report_worst_slack -max
+    report_worst_slack -min
+    return [dict size $swapped]
 }

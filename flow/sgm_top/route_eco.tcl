@@ -33,8 +33,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 source flow/sgm_top/clock_vt_balance.tcl
 
-# Mend the last hold misses at the fast corner by flavour
+# Read the port budgets again on the balanced tree
+# The stage's SDC keeps the reference registers that were nearest the mean clock arrival at the global route.
+# The balance moves the register groups by up to 97 ps, so those budgets went stale: this session read the
+# input port registers of faces 2 and 3 at -10.4 ps of hold, where sign-off, which picks its references on
+# the final tree, read them met (thirteenth pass, runs/top_route.rst). Each port delay of the SDC replaces
+# the stage's one.
+set ::clock_tree_built 1
+source $::env(SGM_SDC_FILE)
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+
+# Mend the last setup misses at the slow corner by flavour
 source flow/sgm_top/hold_flavours.tcl
+repair_setup_flavours $::env(ECO_SETUP_FLAVOUR_MARGIN) $::env(ECO_SETUP_HOLD_GUARD)
+
+# Mend the last hold misses at the fast corner by flavour
 repair_hold_flavours $::env(ECO_HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SETUP_GUARD)
 
 # Mend what is left by the launching register's flavour
