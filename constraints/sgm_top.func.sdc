@@ -58,9 +58,13 @@ set_output_delay {*}$outside -min 0 [get_ports {out_data_* out_valid_*}]
 set_output_delay {*}$outside -max [expr {0.50 * $clk_period}] [get_ports flag_*]
 set_output_delay {*}$outside -min 0 [get_ports flag_*]
 
-# North edge: scan data, timed in operation as the flags are
+# North edge: scan data, budgeted in operation as the flags are
 set_input_delay {*}$outside -max [expr {0.50 * $clk_period}] [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
+# No register takes scan_in while scan_en is low. The RTL reads scan_in only in the scan links, and sign-off's
+# equivalence check, run with scan_en and test_mode low, finds both levels' netlists equal to it, so the setup
+# paths from scan_in are false in this mode. Mode shift times them at scan_clk, and hold stays timed here.
+set_false_path -setup -from [get_ports scan_in[*]]
 set_output_delay {*}$outside -max [expr {0.50 * $clk_period}] [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 

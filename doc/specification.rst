@@ -211,6 +211,8 @@ Repeaters over the partition rows
 
    A partition pin is given 200 ps of slew rather than 256 ps, because the partition views are single numbers taken at one input slew (``flow/common/timing_view.tcl``): the views are written at 200 ps and state it as each input's ``max_transition``. The longest wire from a repeater to a partition pin is again a row and its channels, 244 um at 163 ps (202 ps with the densest capacitance), so the same spacing serves the partition pins. Against a step at the pin, the budget costs ``cfg_addr[1]`` 49 ps of setup inside the partition, which flat timing charged to the top's path anyway.
 
+   The views' setup and hold values also carry the partition's 5% OCV derate. ``write_timing_model`` leaves the derates out, so ``flow/common/timing_view.tcl`` times every data input again with them and writes the derated values into the view. At FF this raises the partition's hold values by 11.3 to 16.8 ps and at SS its setup values by 16.9 to 30.6 ps (revision ``full``).
+
 Partition floorplan
    Inside a partition the data flows west to east. The 256x128 SRAM (16.72 x 84 um) and 256x64 SRAM (16.72 x 42 um) have all their pins on one edge, on M4. The ten 256x128 SRAMs stand in two rows flush with the north and south edges, in pairs whose pin edges face a shared pin channel: the up, up-left and north-entry pairs on the north edge, the up-right and west-entry pairs on the south edge. The two line SRAMs stand at the west edge, one flush with the north edge and one flush with the south edge, with their pins toward the census logic, and the input pins lie between them. The rows are 84 um tall, so the logic band between them is 224 - 2 x 84 = 56 um, with the left-path loop kept compact at its centre and the selection logic toward the east edge. Each SRAM pin channel leaves room for about five hold buffers per input pin.
 

@@ -60,6 +60,24 @@ export ECO_REPAIR = 0
 # after its first, so it was stopped too, and the option is off.
 export ECO_HOLD_BUFFERS ?= 0
 export ECO_HOLD_BUFFER_MARGIN ?=
+export ECO_HOLD_FAR_LINKS ?= 1
+# With ECO_SETUP_REPAIR = 1 the apply session repairs setup alone (repair_timing -setup) and routes the changed
+# nets.
+export ECO_SETUP_REPAIR ?= 0
+# Clock buffers that drive a register clock pin over 64 ps at SS get a faster flavour; sign-off's limit is
+# 60 ps at TT, and the slew of these wire-bound leaves reads about 1.1 times as much at SS as at TT.
+export ECO_CLOCK_SLEW_PS = 64
+
+# Revision short: the flavours leave hold at up to -10.1 ps at FF on u_face0's input bus behind the top's row-0
+# extra input stage, and setup at -29.3 ps on three scan inputs into u_face0, whose view gives 27.6 ps more
+# clock latency than the full partition's, so buffers and a setup repair with a reroute follow
+# (runs/top_route.rst, thirteenth pass). Only endpoints under 4 ps get a hold buffer.
+ifeq ($(REV),short)
+export ECO_HOLD_BUFFERS = 1
+export ECO_HOLD_BUFFER_MARGIN = 4
+export ECO_HOLD_FAR_LINKS = 0
+export ECO_SETUP_REPAIR = 1
+endif
 export ECO_SLEW_MARGIN = 20
 export ECO_SETUP_SLACK_MARGIN = 2
 export ECO_HOLD_SLACK_MARGIN = 5

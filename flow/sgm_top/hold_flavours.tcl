@@ -201,3 +201,36 @@ proc repair_setup_flavours {margin_ps hold_guard_ps {rounds 4}} {
     report_worst_slack -min
     return [dict size $swapped]
 }
+
+# Clock pin slew repair by threshold voltage
+# Give the clock buffer that drives a register clock pin over limit_ps at the slow corner its next faster
+# flavour (RVT to LVT, LVT to SLVT), at most twice. The short top's first route ECO left five clock pins of one
+# leaf (BUFx12 in LVT, 18 registers of u_seam_5e_3n) at 66.2 ps at TT in sign-off, over the 60 ps limit, and
+# at 73.0 ps at SS on the flow's extraction.
+proc repair_clock_slew_flavours {limit_ps} {
+    set faster [dict create R L L SL]
+    set changed 0
+    for {set round 1} {$round <= 2} {incr round} {
+        set drivers [dict create]
+        foreach pin [all_registers -clock_pins] {
+            if {[catch {get_property $pin slew_max} slew] || $slew eq "" || $slew <= $limit_ps} continue
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+            set driver [[$net getFirstOutput] getInst]
+            dict set drivers [$driver getName] $driver
+        }
+        set count 0
+        dict for {name driver} $drivers {
+            if {![regexp {^(.+)_ASAP7_75t_(R|L)$} [[$driver getMaster] getName] -> base flavour]} continue
+            set master ${base}_ASAP7_75t_[dict get $faster $flavour]
+            if {[get_lib_cells -quiet */$master] eq ""} continue
+            replace_cell $name $master
+            incr count
+        }
+        utl::info FLW 896 "Clock slew flavours, round $round: [dict size $drivers] clock buffers drive pins over\
+            $limit_ps ps at the slow corner, $count of them faster."
+        incr changed $count
+        if {!$count} break
+    }
+    return $changed
+}

@@ -45,8 +45,11 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
-# Mend the last setup misses at the slow corner by flavour
+# Sharpen the clock pins over the slew limit by flavour
 source flow/sgm_top/hold_flavours.tcl
+repair_clock_slew_flavours $::env(ECO_CLOCK_SLEW_PS)
+
+# Mend the last setup misses at the slow corner by flavour
 repair_setup_flavours $::env(ECO_SETUP_FLAVOUR_MARGIN) $::env(ECO_SETUP_HOLD_GUARD)
 
 # Mend the last hold misses at the fast corner by flavour

@@ -41,7 +41,7 @@ utl::info FLW 915 "[llength $drc_boxes] detailed-route violations on [llength [l
 # Keep the routed wires where the ECO gives flavours only
 # With ECO_REPAIR and ECO_HOLD_BUFFERS at 0, the round ends here, with the fill, as the flow's fill step does,
 # unless violations are left and ECO_DRC_REROUTE is 1.
-if {!$::env(ECO_REPAIR) && !$::env(ECO_HOLD_BUFFERS) && (![llength $drc_boxes] || !$::env(ECO_DRC_REROUTE))} {
+if {!$::env(ECO_REPAIR) && !$::env(ECO_HOLD_BUFFERS) && !$::env(ECO_SETUP_REPAIR) && (![llength $drc_boxes] || !$::env(ECO_DRC_REROUTE))} {
     if {[env_var_exists_and_non_empty FILL_CELLS]} {
         filler_placement $::env(FILL_CELLS)
     }
@@ -56,6 +56,12 @@ set spef $::env(RESULTS_DIR)/5_3_route_eco.spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
+
+# Read the port budgets again on the balanced tree, as the analysis session does
+set ::clock_tree_built 1
+source $::env(SGM_SDC_FILE)
+set_propagated_clock [all_clocks]
+
 set setup_margin $::env(ECO_SETUP_SLACK_MARGIN)
 set hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
 report_worst_slack -max
@@ -96,6 +102,9 @@ source flow/sgm_top/route_layers.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/sgm_top/channel_snap.tcl
 global_route -start_incremental
+if {$::env(ECO_SETUP_REPAIR) && !$::env(ECO_REPAIR)} {
+    repair_timing -setup -setup_margin $setup_margin
+}
 if {$::env(ECO_REPAIR)} {
     set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
     set ::env(CAP_MARGIN) $::env(ECO_SLEW_MARGIN)
@@ -128,7 +137,6 @@ proc buffer_hold_endpoints {margin guard {far_links 0}} {
             lassign $endpoint pin start slack
             if {[catch {sta::sta_to_db_pin $pin} db_pin] || $db_pin eq "NULL"} continue
             set inst [$db_pin getInst]
-            if {[[$inst getMaster] isBlock]} continue
             if {$far_links} {
                 if {[[$db_pin getMTerm] getName] ne "SI"} continue
                 if {$slack >= 0} {
@@ -146,7 +154,13 @@ proc buffer_hold_endpoints {margin guard {far_links 0}} {
         # Name each buffer and its net: without names insert_buffer crashed in the name search
         set block [ord::get_db_block]
         foreach pin $pins {
+            # Put a partition input's buffer beside the pin's driver, since the partition's origin is far away
             set inst [[sta::sta_to_db_pin $pin] getInst]
+            if {[[$inst getMaster] isBlock]} {
+                set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+                if {$driver eq "NULL"} continue
+                set inst [$driver getInst]
+            }
             lassign [$inst getLocation] x y
             while {[$block findInst eco_hold_$::eco_hold_index] ne "NULL"
                    || [$block findNet eco_hold_${::eco_hold_index}_net] ne "NULL"} {
@@ -168,7 +182,9 @@ if {$::env(ECO_HOLD_BUFFERS)} {
     # Buffer the scan links between clock branches
     # Links between clock branches are held to 10 ps more than the hold margin, because each carries the
     # difference of two branches. The scan inputs are timed with scan_en low too, as sign-off times them.
-    incr added [buffer_hold_endpoints [expr {$hold_margin + 10}] $::env(ECO_HOLD_SETUP_GUARD) 1]
+    if {$::env(ECO_HOLD_FAR_LINKS)} {
+        incr added [buffer_hold_endpoints [expr {$hold_margin + 10}] $::env(ECO_HOLD_SETUP_GUARD) 1]
+    }
 
     # Buffer other endpoints only below ECO_HOLD_BUFFER_MARGIN
     # This extraction read 145 endpoints under 5 ps on the twelfth pass, where sign-off read only two scan links
