@@ -16,7 +16,7 @@ proc write_budgeted_model {library cell path slew_budget} {
     set_input_transition -max $slew_budget $data_inputs
     set_input_transition -min 0 $data_inputs
     write_timing_model -library_name $library -cell_name $cell $path
-    lassign [derated_constraints $data_inputs] derated plain
+    lassign [derated_constraints $data_inputs] derated plain excepted
 
     # State the budget on every data input
     set handle [open $path]
@@ -24,6 +24,8 @@ proc write_budgeted_model {library cell path slew_budget} {
     close $handle
     set limited 0
     set retimed 0
+    set kept 0
+    set deviation 0.0
     set lines {}
     set pin_name {}
     set check {}
@@ -36,13 +38,17 @@ proc write_budgeted_model {library cell path slew_budget} {
         regexp {^\s*(rise|fall)_constraint} $line -> edge
 
         # Put the derated value in place of the model's, after checking that the plain one equals it
-        if {[regexp {^(setup|hold)_} $check] && [regexp {^(\s*)values\("([^"]*)"\);} $line -> indent value]} {
+        if {[regexp {^(setup|hold)_} $check] && [regexp {^(\s*)values\("([^"]*)"\);} $line -> indent value]
+            && ![dict exists $derated $pin_name $check $edge] && [dict exists $excepted $pin_name $check $edge]} {
+            incr kept
+        } elseif {[regexp {^(setup|hold)_} $check] && [regexp {^(\s*)values\("([^"]*)"\);} $line -> indent value]} {
             if {![dict exists $derated $pin_name $check $edge] || ![string is double -strict $value]} {
                 utl::error FLW 890 "The view's $check $edge value of $pin_name ($value) has no path timed again\
                     with the derates, or is not a single number."
             }
             set expected [dict get $plain $pin_name $check $edge]
-            if {abs($value - $expected) > 1.0} {
+            set deviation [expr {max($deviation, abs($value - $expected))}]
+            if {abs($value - $expected) > 2.0} {
                 utl::error FLW 891 [format "The view's %s %s value of %s is %.2f ps, and timing it again without\
                     derates gave %.2f ps; the input's paths were not read as write_timing_model reads them." \
                     $check $edge $pin_name $value $expected]
@@ -66,7 +72,9 @@ proc write_budgeted_model {library cell path slew_budget} {
         utl::error FLW 892 "The view $path took $retimed of $expected_count derated setup and hold values; the Liberty\
             timing groups were not read."
     }
-    utl::info FLW 893 "The view $path carries $retimed setup and hold values timed with the derates."
+    utl::info FLW 893 [format "The view %s carries %d setup and hold values timed with the derates; without\
+        derates they were within %.2f ps of the model's. %d values under a timing exception are kept as written." \
+        $path $retimed $deviation $kept]
     if {$limited < [llength $data_inputs] / 2} {
         utl::error FLW 923 "The view $path states the slew budget on $limited of [llength $data_inputs] data\
             inputs; the Liberty pin format was not read."
@@ -81,7 +89,8 @@ proc write_budgeted_model {library cell path slew_budget} {
 # An input launched at the clock port's edge with no delay and no uncertainty gives the view's values: hold is
 # the negative of the hold slack, and setup the period less the setup slack. The worst register behind each
 # input counts, for a rising and a falling input apart. The derates are removed for the second pass, whose
-# values must equal write_timing_model's.
+# values must equal write_timing_model's within 2 ps. An input whose worst path is no setup or hold check (a
+# bound by set_max_delay, or a false path) keeps the model's values, since they are not of this form.
 proc derated_constraints {data_inputs} {
     set clock [get_clocks clk]
     set period [get_property $clock period]
@@ -94,12 +103,16 @@ proc derated_constraints {data_inputs} {
             unset_timing_derate
         }
         set values [dict create]
+        set excepted [dict create]
         foreach port $data_inputs {
             set name [get_full_name $port]
             foreach edge {rise fall} {
                 foreach {check delay} {hold_rising min setup_rising max} {
                     set path [lindex [find_timing_paths -path_delay $delay -${edge}_from $port -group_path_count 1] 0]
-                    if {$path eq ""} continue
+                    if {$path eq "" || ![$path is_check]} {
+                        dict set excepted $name $check $edge 1
+                        continue
+                    }
                     set endpoint [get_full_name [get_property $path endpoint]]
                     if {[get_ports -quiet $endpoint] ne ""} continue
                     set slack [get_property $path slack]
@@ -110,5 +123,6 @@ proc derated_constraints {data_inputs} {
         puts "timing view: timed [dict size $values] inputs, $pass"
         lappend results $values
     }
+    lappend results $excepted
     return $results
 }

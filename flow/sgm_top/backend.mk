@@ -69,15 +69,10 @@ export ECO_SETUP_REPAIR ?= 0
 export ECO_CLOCK_SLEW_PS = 64
 
 # Revision short: the flavours leave hold at up to -10.1 ps at FF on u_face0's input bus behind the top's row-0
-# extra input stage, and setup at -29.3 ps on three scan inputs into u_face0, whose view gives 27.6 ps more
-# clock latency than the full partition's, so buffers and a setup repair with a reroute follow
-# (runs/top_route.rst, thirteenth pass). Only endpoints under 4 ps get a hold buffer.
-ifeq ($(REV),short)
-export ECO_HOLD_BUFFERS = 1
-export ECO_HOLD_BUFFER_MARGIN = 4
-export ECO_HOLD_FAR_LINKS = 0
-export ECO_SETUP_REPAIR = 1
-endif
+# extra input stage. Hold buffers at endpoints under 4 ps (ECO_HOLD_BUFFERS = 1, ECO_HOLD_BUFFER_MARGIN = 4,
+# ECO_HOLD_FAR_LINKS = 0) with a setup repair (ECO_SETUP_REPAIR = 1) put in 70 buffers, and the reroute of their
+# nets and 1,189 neighbours stayed at 101 M1 and M2 spacing violations and then stopped with DRT-1231 on an
+# untouched scan input (runs/top_route.rst, thirteenth pass), so both revisions take the flavours only.
 export ECO_SLEW_MARGIN = 20
 export ECO_SETUP_SLACK_MARGIN = 2
 export ECO_HOLD_SLACK_MARGIN = 5
