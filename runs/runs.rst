@@ -356,3 +356,33 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0 (the detailed route of the twelfth pass)
      - 24,444 cells, 4,242.4 um2 of cells, 5,092 hold buffers; 365 pins over the slew limit at SS
      - top_route.rst
+   * - sgm_top, thirteenth pass: derated partition views, route ECO again on the twelfth pass's detailed route
+     - 6947d36
+     - GDS and sign-off (SIGNOFF OPEN, electrical)
+     - +9.9 at sign-off
+     - 0
+     - +3.7 at sign-off
+     - 0
+     - 0 (the twelfth pass's detailed route)
+     - 24,444 cells; 365 pins over the slew limit at SS
+     - top_route.rst
+   * - sgm_top short, rebuilt from its floorplan, routed, route ECO by flavours
+     - 6947d36
+     - GDS and sign-off (SIGNOFF FAIL)
+     - -29.3 at sign-off (``scan_in[4]`` into ``u_face0``, mode func)
+     - -68.4
+     - -13.5 at sign-off, 54 endpoints at FF
+     - 0
+     - 0 after 4 passes; DRC passes on the sampled windows
+     - 5 clock pins at 66.2 ps at TT; 250 pins over the slew limit at SS
+     - top_route.rst
+   * - sgm_top short, hold buffers and setup repair with a reroute
+     - 36aef8c
+     - route ECO, stopped (DRT-1231)
+     - -26.9 in the flow's extraction
+     - not measured
+     - +4.07 in the flow's extraction before the reroute (70 buffers)
+     - not measured
+     - 101 (M1 and M2 spacing) after 15 passes
+     - copy of the short top's results
+     - top_route.rst
