@@ -65,3 +65,10 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.meta_n", "u_reset_sync.rst_sync_n", "g_face[*].u_port_reset.meta_n", "g_face[*].u_port_reset.rst_sync_n"]
 reason = "rst_n is asserted asynchronously and released through two-stage synchronizers, one for the top's own registers and one beside each face's port registers"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_face0.scan_in"]
+modes = ["func"]
+reason = "in mode func no register takes scan_in: its only loads are scan inputs of scan flops, which scan_en, held low, does not select, and the equivalence check with scan_en low finds both levels' netlists equal to the RTL, which reads scan_in only in the scan links; its setup paths are therefore false in this mode, and mode shift times them at scan_clk"
