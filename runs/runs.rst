@@ -386,3 +386,13 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 101 (M1 and M2 spacing) after 15 passes
      - copy of the short top's results
      - top_route.rst
+   * - sgm_top short, route ECO by flavours with the clock leaf in SLVT and the scan_in exception
+     - 63a1548
+     - GDS and sign-off (SIGNOFF FAIL: crossings, then listed; clocks)
+     - +12.9 at sign-off
+     - 0
+     - -13.5 at sign-off, 54 endpoints at FF
+     - 0
+     - 0; DRC passes on the sampled windows
+     - 4 clock pins at 64.7 ps at TT; 250 pins over the slew limit at SS; IR 1.498%
+     - top_route.rst
