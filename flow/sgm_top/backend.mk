@@ -58,6 +58,16 @@ export ECO_REPAIR = 0
 # would have been routed again, and that session was stopped. The far scan links alone took 14 buffers on 8
 # links, but the reroute of their 22 nets and 562 neighbours took half an hour a pass and had 177 violations
 # after its first, so it was stopped too, and the option is off.
+# Revision short: the flavours leave hold at up to -10.1 ps at FF on u_face0's input bus behind the top's row-0
+# extra input stage, where the launching registers and their output inverters are RVT already, so every
+# endpoint under 4 ps gets a buffer. A first attempt routed the buffers' neighbours with the clock tree's
+# double-spacing root nets and stayed at 101 spacing violations (runs/top_route.rst, thirteenth pass), so the
+# reroute now keeps every clock net that did not change.
+ifeq ($(REV),short)
+export ECO_HOLD_BUFFERS ?= 1
+export ECO_HOLD_BUFFER_MARGIN ?= 4
+export ECO_HOLD_FAR_LINKS ?= 0
+endif
 export ECO_HOLD_BUFFERS ?= 0
 export ECO_HOLD_BUFFER_MARGIN ?=
 export ECO_HOLD_FAR_LINKS ?= 1
@@ -67,12 +77,10 @@ export ECO_SETUP_REPAIR ?= 0
 # Clock buffers that drive a register clock pin over 64 ps at SS get a faster flavour; sign-off's limit is
 # 60 ps at TT, and the slew of these wire-bound leaves reads about 1.1 times as much at SS as at TT.
 export ECO_CLOCK_SLEW_PS = 64
+# Where the flavours leave a register clock pin over that slew, the session that reroutes hangs the pin on the
+# nearest leaf buffer of the same parent.
+export ECO_CLOCK_SINK_MOVES ?= 1
 
-# Revision short: the flavours leave hold at up to -10.1 ps at FF on u_face0's input bus behind the top's row-0
-# extra input stage. Hold buffers at endpoints under 4 ps (ECO_HOLD_BUFFERS = 1, ECO_HOLD_BUFFER_MARGIN = 4,
-# ECO_HOLD_FAR_LINKS = 0) with a setup repair (ECO_SETUP_REPAIR = 1) put in 70 buffers, and the reroute of their
-# nets and 1,189 neighbours stayed at 101 M1 and M2 spacing violations and then stopped with DRT-1231 on an
-# untouched scan input (runs/top_route.rst, thirteenth pass), so both revisions take the flavours only.
 export ECO_SLEW_MARGIN = 20
 export ECO_SETUP_SLACK_MARGIN = 2
 export ECO_HOLD_SLACK_MARGIN = 5

@@ -102,6 +102,52 @@ source flow/sgm_top/route_layers.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/sgm_top/channel_snap.tcl
 global_route -start_incremental
+
+# Hang the far sinks of a long clock leaf on the nearest leaf of the same parent
+# A leaf of the short top drove 18 registers over 120 um of wire, and its five far registers kept up to 69.8 ps
+# of clock slew at SS after the flavours (64.7 ps at TT against the limit of 60), with a sibling leaf within
+# 25 um of them. The moved registers are clocked about 15 ps earlier, so the hold buffers below see them.
+set far_sinks {}
+if {$::env(ECO_CLOCK_SINK_MOVES)} {
+    foreach pin [all_registers -clock_pins] {
+        if {[catch {get_property $pin slew_max} slew] || $slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW_PS)} continue
+        lappend far_sinks [list [sta::sta_to_db_pin $pin] $slew]
+    }
+}
+set moved_sinks 0
+foreach sink $far_sinks {
+    lassign $sink iterm slew
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {$parent eq "NULL"} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set nearest [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set target NULL
+    foreach input [$parent getITerms] {
+        set sibling [$input getInst]
+        if {![$input isInputSignal] || [$sibling findITerm Y] eq "NULL"} continue
+        set sibling_net [[$sibling findITerm Y] getNet]
+        if {$sibling_net eq "NULL" || $sibling_net eq $net || [$sibling_net getSigType] ne "CLOCK"} continue
+        lassign [$sibling getLocation] sibling_x sibling_y
+        set distance [expr {abs($x - $sibling_x) + abs($y - $sibling_y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set target $sibling_net
+        }
+    }
+    if {$target eq "NULL"} continue
+    utl::info FLW 898 "[[$iterm getInst] getName]: clock slew [format %.1f $slew] ps at SS, moved from\
+        [$net getName] to [$target getName]."
+    $iterm disconnect
+    $iterm connect $target
+    incr moved_sinks
+}
+utl::info FLW 899 "[llength $far_sinks] register clock pins over $::env(ECO_CLOCK_SLEW_PS) ps at SS, $moved_sinks\
+    of them moved to a nearer leaf."
+
 if {$::env(ECO_SETUP_REPAIR) && !$::env(ECO_REPAIR)} {
     repair_timing -setup -setup_margin $setup_margin
 }
@@ -315,6 +361,14 @@ foreach net [$block getNets] {
         }
         continue
     }
+    # Keep the clock nets' wires unless they changed
+    # On the short top, 101 spacing markers stayed for twelve passes, all between ripped-up root nets of the
+    # tree's double-spacing rule or between those and the supply rails (runs/top_route.rst).
+    if {([$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL")
+        && ![dict exists $changed_nets [$net getName]]} {
+        $net clearGuides
+        continue
+    }
     set keep [expr {$::env(ECO_GUIDE_HALO_UM) eq "all"}]
     foreach guide [expr {$keep ? {} : [$net getGuides]}] {
         set box [$guide getBox]
@@ -343,8 +397,48 @@ append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_eco_drc.rpt -verbose 1 {*}$route_args
+
+# Hold the kept clock nets to the LEF's spacing, as sign-off's routing check does
+# The tree's root nets carry a rule of double spacing. With their wires kept, the router read about 100 M1 and
+# M2 spacing markers between them and the supply rails, which it could not mend because it may not move those
+# wires, where the detailed route that drew them had ended without a violation. The rule goes back on once the
+# route is done.
+set relaxed_rules [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || [dict exists $changed_nets [$net getName]]} continue
+    dict set relaxed_rules [$net getName] [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+}
+utl::info FLW 885 "[dict size $relaxed_rules] kept nets held to the LEF's spacing in the route ECO."
+
+# Route again where a pin lost its access point
+# The router can stop with DRT-1231 on a pin of a net that it never touched. Such a net's wires are dropped and
+# the route is started once more, with the net routed afresh from its guides.
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_eco_drc.rpt -verbose 1 \
+        {*}$route_args} message]} break
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+        utl::error FLW 889 "The top's route ECO stopped in detailed routing: $message"
+    }
+    set pin_name [string map {\\ {}} $pin_name]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] eq "NULL"} {
+        utl::error FLW 888 "The top's route ECO stopped on a pin that the database does not hold: $message"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    utl::warn FLW 887 "Detailed routing stopped on $pin_name; net [$net getName] is routed afresh."
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {![llength [$net getGuides]]} {
+        utl::error FLW 886 "Net [$net getName] has no guides to route afresh from."
+    }
+}
 set violations [detailed_route_num_drvs]
+dict for {name rule} $relaxed_rules {
+    [$block findNet $name] setNonDefaultRule $rule
+}
 if {![design_is_routed]} {
     utl::error FLW 967 "The top's route ECO left unrouted nets."
 }
