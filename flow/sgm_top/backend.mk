@@ -80,6 +80,15 @@ export ECO_CLOCK_SLEW_PS = 64
 # Where the flavours leave a register clock pin over that slew, the session that reroutes hangs the pin on the
 # nearest leaf buffer of the same parent.
 export ECO_CLOCK_SINK_MOVES ?= 1
+# Clock buffers given a faster flavour for flat timing, as instance and master pairs. Revision short: flat timing
+# of the buffer ECO's database read hold at -1.0 ps at SS from u_face5's frame_done into the top's done stage,
+# where sign-off on the views read +6.2 ps. The SLVT leaf buffer ahead of that stage clocks it 7.7 ps earlier;
+# the worst hold at SS is then +2.3 ps (g_face[3].u_done), and setup and the FF corner keep their worst slack
+# (runs/top_route.rst).
+ifeq ($(REV),short)
+export ECO_CLOCK_FLAVOURS ?= clkbuf_leaf_37_clock_C12_east BUFx12_ASAP7_75t_SL
+endif
+export ECO_CLOCK_FLAVOURS ?=
 
 export ECO_SLEW_MARGIN = 20
 export ECO_SETUP_SLACK_MARGIN = 2

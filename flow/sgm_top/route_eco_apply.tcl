@@ -17,6 +17,18 @@ if {![file exists $swaps]} {
 }
 source $swaps
 
+# Give the clock buffers listed by flat timing a faster flavour
+# The partition views re-time only the partition's inputs with the derates, so a hold path that starts inside a
+# partition can read a few ps worse in flat timing than on the views, which the analysis session times.
+foreach {name master} $::env(ECO_CLOCK_FLAVOURS) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] eq $master} {
+        utl::error FLW 884 "ECO_CLOCK_FLAVOURS names $name, which is missing or already a $master."
+    }
+    utl::info FLW 883 "$name: [[$inst getMaster] getName] -> $master, from flat timing."
+    replace_cell $name $master
+}
+
 # Read the detailed route's last violations
 # Each violation's nets are routed again below, with the nets whose guides pass within ECO_GUIDE_HALO_UM of it.
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
