@@ -184,7 +184,7 @@ Note the following about the views:
 
 - The Liberty models cover mode ``func`` at SS, TT and FF: setup and hold of every input against ``clk``, clock-to-output of every output, and the input pin capacitances. They leave out mode ``shift``, power and noise. ``test_mode`` is left free, so ``scan_out`` keeps its arc for the scan links at the next level.
 - The timing models are written without input drivers and without source latency on the clocks, so that the clock port's driver is not counted into every arc.
-- Every input's setup and hold values include the 5% OCV derate on the clock tree and data path inside the level. ``write_timing_model`` leaves set_timing_derate out, so the view script times each input again with the derates and writes those values into the model, after checking that the same timing without derates gives the model's own values within 2 ps. A value that reads further apart keeps the model's own and is listed in the log (one hold value of the top's ``in_valid_5``), and more than one in a hundred stops the script. Without this the partition's hold values at FF were 11 to 17 ps low, and the top read hold at ``u_face0``'s inputs 12.6 ps better than flat timing did. Clock-to-output arcs are left as written, because the next level applies its own derate to them.
+- Every input's setup and hold values include the 5% OCV derate on the clock tree and data path inside the level. ``write_timing_model`` leaves set_timing_derate out, so the view script times each input again with the derates and writes those values into the model, after checking that the same timing without derates gives the model's own values within 2 ps. A value that reads further apart keeps the model's own and is listed in the log (one hold value of the top's ``in_valid_5``), and more than one in a hundred stops the script. Without this the partition's hold values at FF were 11 to 17 ps low, and the top read hold at ``u_face0``'s inputs 12.6 ps better than flat timing did. Clock-to-output arcs are left as written, because the next level applies its own derate to them. On the short top one hold path from a partition output (``u_face5/frame_done``) read 7.2 ps worse at SS in flat timing than on the views, a gap whose cause was not traced (runs/top_route.rst).
 - The SRAMs have only a typical Liberty view, and every timing model rests on it at every corner. Timing figures through an SRAM are therefore estimates.
 - The kit's extraction rules hold a single process corner, so the three SPEF files carry the same parasitics.
 - The port budgets count from the mean clock arrival at the port registers. In the written SDC each port delay therefore refers to the clock pin of the register nearest that mean (``-reference_pin``), so the SDC must be read with the delivered netlist and SPEF.
@@ -198,7 +198,7 @@ The port timing table gives, for every port and for the modes ``func`` and ``shi
 
    make port-timing PORT_LEVELS=sgm_face REV=full
 
-which runs ``scripts/port_timing.py`` with one openroad session for each corner and mode. The top is timed from its netlist, the partition views and the top's SPEF, so its figures through a partition rest on the partition's timing model. The generator stops when the SPEF leaves a driven net without parasitics or annotates a net only in part. The table is committed next to its generator as ``scripts/port_timing.LEVEL.REV.csv`` (one row per port and mode) and ``.rst`` (the worst bit of each bus). The tables of the top of revision ``full`` (thirteenth pass, 811 ports, no negative slack, worst setup +221.4 ps at ``in_valid_0`` once the scan inputs' setup paths are false in mode ``func``), of the short top (not signed off, worst setup +12.9 ps at ``in_valid_0``) and of the routed partition in both revisions follow. The top's figures through a partition rest on its timing view and are estimates.
+which runs ``scripts/port_timing.py`` with one openroad session for each corner and mode. The top is timed from its netlist, the partition views and the top's SPEF, so its figures through a partition rest on the partition's timing model. The generator stops when the SPEF leaves a driven net without parasitics or annotates a net only in part. The table is committed next to its generator as ``scripts/port_timing.LEVEL.REV.csv`` (one row per port and mode) and ``.rst`` (the worst bit of each bus). The tables of the top of revision ``full`` (thirteenth pass, 811 ports, no negative slack, worst setup +221.4 ps at ``in_valid_0`` once the scan inputs' setup paths are false in mode ``func``), of the short top (after its buffer ECO, not signed off, worst setup +11.1 ps at ``in_valid_0``) and of the routed partition in both revisions follow. The top's figures through a partition rest on its timing view and are estimates.
 
 .. include:: ../scripts/port_timing.sgm_top.full.rst
 
@@ -225,4 +225,4 @@ This compares ``build/LEVEL/full/results/6_final.odb`` with ``build/LEVEL/short/
 
 ``PINS_KEPT`` and ``PINS_ORDERED`` name the edges compared by place and by order (by default ``west east north`` and ``south``). It prints one line for each edge and a verdict, and exits with 0 when the kept edges match, 1 on a difference and 2 when it cannot run (a missing or unreadable database, or a pin that is unplaced or lies on no single edge). On a copy of the routed partition with ``pix_data[10]`` moved 0.144 um south, it reports that one west pin differs and exits with 1 (commit 65a58b7).
 
-The first comparison of two routed revisions found every west and east pin of the short top 6 nm south of its place in revision ``full`` (786 of 811 pins), while the partition's kept edges match. The platform's configuration had replaced the top's track script, so the short outline's M4 tracks started 6 nm off the full outline's; the top's make targets now give the track script on the command line, and a floorplan of the short top made that way has the full outline's M4 tracks. The short top must be built again from its floorplan before the comparison can pass.
+The first comparison of two routed revisions found every west and east pin of the short top 6 nm south of its place in revision ``full`` (786 of 811 pins), while the partition's kept edges match. The platform's configuration had replaced the top's track script, so the short outline's M4 tracks started 6 nm off the full outline's; the top's make targets now give the track script on the command line, and a floorplan of the short top made that way has the full outline's M4 tracks. The short top was then built again from its floorplan, and the comparison of the two routed revisions passes at both levels (811 top pins, 838 partition pins).

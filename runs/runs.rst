@@ -396,3 +396,23 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0; DRC passes on the sampled windows
      - 4 clock pins at 64.7 ps at TT; 250 pins over the slew limit at SS; IR 1.498%
      - top_route.rst
+   * - sgm_top short, hold buffers and far clock sinks moved, clock nets kept
+     - 754e844 (before the rule was taken off)
+     - route ECO, stopped after 5 passes
+     - +11.2 in the flow's extraction before the reroute
+     - not measured
+     - +4.07 in the flow's extraction before the reroute (77 buffers)
+     - not measured
+     - 107 (54 M1, 53 M2 spacing beside the kept double-spacing clock nets)
+     - copy of the short top's results
+     - top_route.rst
+   * - sgm_top short, hold buffers, far clock sinks moved, kept clock nets at the LEF's spacing, done-stage leaf in SLVT
+     - 754e844, 03fa20b
+     - GDS and sign-off (SIGNOFF OPEN: electrical)
+     - +11.1 at sign-off
+     - 0
+     - +5.0 at sign-off at FF
+     - not reported by the incremental global route
+     - 0 after 3 passes (90, 1, 0); DRC passes on the sampled windows
+     - 26,168 cells; clock pin slew 53.8 ps at TT; 250 pins over the slew limit at SS; IR 1.498%
+     - top_route.rst

@@ -18,8 +18,8 @@ if {![file exists $swaps]} {
 source $swaps
 
 # Give the clock buffers listed by flat timing a faster flavour
-# The partition views re-time only the partition's inputs with the derates, so a hold path that starts inside a
-# partition can read a few ps worse in flat timing than on the views, which the analysis session times.
+# Flat timing takes a path that starts inside a partition through the partition's netlist, where the analysis
+# session takes it through the view's clock-to-output arc, and the two can read a few ps apart.
 foreach {name master} $::env(ECO_CLOCK_FLAVOURS) {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [[$inst getMaster] getName] eq $master} {
