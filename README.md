@@ -4,7 +4,7 @@ Onshore-SGM is the omnidirectional semi-global stereo matcher of a robot depth c
 
 ![Routed sgm_top, revision full (the twelfth pass's routing, which the thirteenth keeps): six partitions in two columns around the spine, the seam buses on M7 over them, no routing violation](runs/sgm_top_route.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The partition `sgm_face` is signed off in both revisions: in `full` it ends SIGNOFF PASS at commit bac6e6b (setup +6.1 ps, hold +3.4 ps, port skew 46.2 ps against 55.6 ps, runs/face_route.rst), and in `short`, carried over from that placement with the Abacus legalizer, at commit 00edb62 (setup +1.7 ps, hold +2.4 ps, runs/face_carry_over.rst), and both pass the release bars (`signoff run --release`). The top `sgm_top` in revision `full` ends SIGNOFF OPEN in its thirteenth pass (commit 6947d36): 28 checks pass, among them routing, LVS, the sampled DRC, setup (+9.9 ps) and hold (+3.7 ps) in both modes at every corner, clocks and IR drop (1.357%), and flat timing across both levels passes. Those figures are timed on partition views that now carry the partition's own 5% OCV derate, which `write_timing_model` had left out (11 to 17 ps of hold at FF). Its one open check is 365 pins over the slew limit, mostly partition inputs at the end of M7 seam runs over a partition row, which three attempts have not closed (runs/top_route.rst). The short top, rebuilt from its floorplan, routes without violations, and `make compare-pins` shows every kept pin of both levels unchanged between the two routed revisions. Its route ECO adds 77 hold buffers on `u_face0`'s input bus and one scan link and moves five registers to a nearer clock leaf, and with that it ends SIGNOFF OPEN at commit b9dd085 on the same slew class alone (setup +11.1 ps, hold +5.0 ps, clock pin slew 53.8 ps), with flat timing passing (runs/top_route.rst). Neither top is signed off while the slew class is open.
+The design is **not signed off**, and release 1.0 has not been made. The partition `sgm_face` is signed off in both revisions: in `full` it ends SIGNOFF PASS at commit bac6e6b (setup +6.1 ps, hold +3.4 ps, port skew 46.2 ps against 55.6 ps, runs/face_route.rst), and in `short`, carried over from that placement with the Abacus legalizer, at commit 00edb62 (setup +1.7 ps, hold +2.4 ps, runs/face_carry_over.rst), and both pass the release bars (`signoff run --release`). The top `sgm_top` in revision `full` ends SIGNOFF OPEN in its thirteenth pass (commit 6947d36): 28 checks pass, among them routing, LVS, the sampled DRC, setup (+9.9 ps) and hold (+3.7 ps) in both modes at every corner, clocks and IR drop (1.357%), and flat timing across both levels passes. Those figures are timed on partition views that now carry the partition's own 5% OCV derate, which `write_timing_model` had left out (11 to 17 ps of hold at FF). Its one open check is 365 pins over the slew limit, mostly partition inputs at the end of M7 seam runs over a partition row, which three attempts have not closed (runs/top_route.rst). The short top, rebuilt from its floorplan, routes without violations, and `make compare-pins` shows every kept pin of both levels unchanged between the two routed revisions. Its route ECO adds 77 hold buffers on `u_face0`'s input bus and one scan link and moves five registers to a nearer clock leaf, and with that it ends SIGNOFF OPEN at commit b9dd085 on the same slew class alone (setup +11.1 ps, hold +5.0 ps, clock pin slew 53.8 ps), with flat timing passing (runs/top_route.rst). Neither top is signed off while the slew class is open, and `signoff run --release` fails both tops on it (runs/top_route.rst, section Release runs of the two tops).
 
 ## Targets and measured results
 
