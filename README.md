@@ -4,7 +4,7 @@ Onshore-SGM is the omnidirectional semi-global stereo matcher of a robot depth c
 
 ![Routed sgm_top, revision full (the twelfth pass's routing, which the thirteenth keeps): six partitions in two columns around the spine, the seam buses on M7 over them, no routing violation](runs/sgm_top_route.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The partition `sgm_face` is signed off in both revisions: in `full` it ends SIGNOFF PASS at commit bac6e6b (setup +6.1 ps, hold +3.4 ps, port skew 46.2 ps against 55.6 ps, runs/face_route.rst), and in `short`, carried over from that placement with the Abacus legalizer, at commit 00edb62 (setup +1.7 ps, hold +2.4 ps, runs/face_carry_over.rst), and both pass the release bars (`signoff run --release`). The top `sgm_top` in revision `full` ends SIGNOFF OPEN in its thirteenth pass (commit 6947d36): 28 checks pass, among them routing, LVS, the sampled DRC, setup (+9.9 ps) and hold (+3.7 ps) in both modes at every corner, clocks and IR drop (1.357%), and flat timing across both levels passes. Those figures are timed on partition views that now carry the partition's own 5% OCV derate, which `write_timing_model` had left out (11 to 17 ps of hold at FF). Its one open check is 365 pins over the slew limit, mostly partition inputs at the end of M7 seam runs over a partition row, which three attempts have not closed (runs/top_route.rst). The short top, rebuilt from its floorplan, routes without violations, and `make compare-pins` shows every kept pin of both levels unchanged between the two routed revisions. Its route ECO adds 77 hold buffers on `u_face0`'s input bus and one scan link and moves five registers to a nearer clock leaf, and with that it ends SIGNOFF OPEN at commit b9dd085 on the same slew class alone (setup +11.1 ps, hold +5.0 ps, clock pin slew 53.8 ps), with flat timing passing (runs/top_route.rst). Neither top is signed off while the slew class is open, and `signoff run --release` fails both tops on it (runs/top_route.rst, section Release runs of the two tops).
+The design is **not signed off**, and release 1.0 has not been made. The partition `sgm_face` is signed off in both revisions: in `full` it ends SIGNOFF PASS at commit bac6e6b (setup +6.1 ps, hold +3.4 ps, port skew 46.2 ps against 55.6 ps, runs/face_route.rst), and in `short`, carried over from that placement with the Abacus legalizer, at commit 00edb62 (setup +1.7 ps, hold +2.4 ps, runs/face_carry_over.rst), and both pass the release bars (`signoff run --release`). The top `sgm_top` in revision `full` ends SIGNOFF OPEN in its thirteenth pass (built at commit 6947d36, signed off again and recorded at 038c553): 28 checks pass, among them routing, LVS, the sampled DRC, setup (+178.7 ps, with the scan inputs' setup paths false in mode func) and hold (+3.7 ps) in both modes at every corner, clocks and IR drop (1.357%), and flat timing across both levels passes. Those figures are timed on partition views that now carry the partition's own 5% OCV derate, which `write_timing_model` had left out (11 to 17 ps of hold at FF). Its one open check is 365 pins over the slew limit, mostly partition inputs at the end of M7 seam runs over a partition row, which three attempts have not closed (runs/top_route.rst). The short top, rebuilt from its floorplan, routes without violations, and `make compare-pins` shows every kept pin of both levels unchanged between the two routed revisions. Its route ECO adds 77 hold buffers on `u_face0`'s input bus and one scan link and moves five registers to a nearer clock leaf, and with that it ends SIGNOFF OPEN at commit b9dd085 on the same slew class alone (setup +11.1 ps, hold +5.0 ps, clock pin slew 53.8 ps), with flat timing passing (runs/top_route.rst). Neither top is signed off while the slew class is open, and `signoff run --release` fails both tops on it (runs/top_route.rst, section Release runs of the two tops).
 
 ## Targets and measured results
 
@@ -13,7 +13,7 @@ Both revisions, each named where a row gives it. Every figure names its run and 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
 | core clock, partition | 900 MHz at SS, 0.63 V, 100 C, 5% OCV | full: setup +6.1 ps at SS (`seam_w_data[91]`), hold +3.4 ps at FF; short: setup +1.7 ps, hold +2.4 ps | `signoff run signoff/sgm_face.toml -D rev=... --record`: full at bac6e6b (runs/face_route.rst), short at 00edb62 (runs/face_carry_over.rst) | met in both revisions |
-| core clock, top | same | full, thirteenth pass, on derated partition views: setup +9.9 ps at SS, hold +3.7 ps at FF, met in both modes at every corner (+178.7 ps of setup in mode func once the scan inputs' setup paths are false there, 955c3f2); short, after its buffer ECO: setup +11.1 ps at SS, hold +5.0 ps at FF and +9.7 ps at SS | `signoff run signoff/sgm_top.toml -D rev=full --record` at 6947d36; `-D rev=short` at b9dd085 (runs/top_route.rst) | met |
+| core clock, top | same | full, thirteenth pass, on derated partition views: setup +178.7 ps at SS (`u_face4/rst_n`) with the scan inputs' setup paths false in mode func (+9.9 ps on `scan_in[4]` before, 6947d36), hold +3.7 ps at FF, met in both modes at every corner; short, after its buffer ECO: setup +11.1 ps at SS, hold +5.0 ps at FF and +9.7 ps at SS | `signoff run signoff/sgm_top.toml -D rev=full --record` at 038c553 (6947d36 before); `-D rev=short` at b9dd085 (runs/top_route.rst) | met |
 | flat timing | same, across both levels | full, thirteenth pass: setup +27.3 ps at SS, hold +3.4 ps at FF (twelfth pass: -4.4 ps on the views without derates); short, after its buffer ECO: setup +9.7 ps at SS, hold +2.3 ps at SS and +4.0 ps at FF | `make flat-timing`, full at 6947d36, short at b9dd085 | met |
 | scan shift clock | 100 MHz, exclusive | partition: met in mode `shift`; top, both revisions: setup met in mode `shift`, hold as in mode func | same runs | met |
 | scan chains, reset | every chain shifts; no control output unknown after reset | full, twelfth pass's final netlists (the thirteenth changes flavours only): `make four-state-netlist` 15 of 15 (1,703 s), `make scan-shift-top` 8 chains of 4,313 to 4,320 flops (3,154 s); short, the buffer ECO's netlist before its one clock flavour: 15 of 15 (1,279 s), 8 chains, 0 failures (2,546 s) | twelfth pass; 754e844 (runs/top_route.rst) | met |
