@@ -34,7 +34,7 @@ Both revisions, each named where a row gives it. Every figure names its run and 
 
 Closed: RTL and bench, constraints by mode, the partition flow to GDS with its route ECO on extracted wires, the partition signed off in both revisions (both also under the release bars), the top's flow to GDS with the channel repeaters and the side pin routes, partition views that carry the partition's derates, the full top signed off on every check but the slew class, flat timing of the full top, the Abacus legalizer and the partition's carry-over, the short top routed without violations and signed off on every check but the slew class after its buffer ECO, flat timing of both revisions, the pin comparison of the two routed revisions, the port timing tables of the partition in both revisions and of the full top, and the hand-off views of both levels in both revisions (`make handoff-sgm_face`, `make handoff-sgm_top`; the short top's are not a candidate, since it is not signed off), with the port timing table of the short top too. Open items, each with its figure, are in `signoff/pending`: at the top, slew at the end of M7 runs over a row (both revisions); the sampled DRC (a fault of the command); the north margin's channel load and the hold buffer count. `make signoff` from a clean checkout has not been run on the current commit, and release 1.0 is not made, since the top is not signed off in either revision.
 
-`make test` passed 10 of 10 steps through `.ci/run` in a fresh clone with an empty HOME at commit 955c3f2 (the partition's views, written at placement with the derates, agreed with `write_timing_model` within 0.00 ps before the derates went in); later commits change records and documents.
+`make test` passed 10 of 10 steps through `.ci/run` in a fresh clone with an empty HOME at commit 955c3f2 (the partition's views, written at placement with the derates, agreed with `write_timing_model` within 0.00 ps before the derates went in); later commits change the top's route ECO stage, which `make test` does not run, and records and documents.
 
 ## RTL freeze
 
