@@ -416,3 +416,23 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0 after 3 passes (90, 1, 0); DRC passes on the sampled windows
      - 26,168 cells; clock pin slew 53.8 ps at TT; 250 pins over the slew limit at SS; IR 1.498%
      - top_route.rst
+   * - sgm_top short, spacing reroute of the 518 nets over 80% of their slew limit (160 nm on M7), global route without the rule
+     - ``flow/sgm_top/route_eco_spacing.tcl`` as first committed, on the database of b9dd085
+     - detailed route, stopped after its first pass
+     - not measured
+     - not measured
+     - not measured
+     - 724 (718 on M5 at the spine cells' pins)
+     - 20,361 after the first pass
+     - copy of the flow's results; no cell changed
+     - top_route.rst
+   * - sgm_top full, the same reroute of 801 nets on the thirteenth pass's database
+     - the same
+     - detailed route, stopped at 90% of its first pass
+     - not measured
+     - not measured
+     - not measured
+     - 788
+     - 11,421 at 90% of the first pass
+     - no cell changed
+     - top_route.rst

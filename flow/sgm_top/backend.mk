@@ -90,6 +90,11 @@ export ECO_CLOCK_FLAVOURS ?= clkbuf_leaf_37_clock_C12_east BUFx12_ASAP7_75t_SL
 endif
 export ECO_CLOCK_FLAVOURS ?=
 
+# The trial stage flow/sgm_top/route_eco_spacing.tcl (make top-route-spacing) routes every net again with 160 nm
+# of M7 spacing whose load reads more slew at SS than 80% of its limit on the apply session's extracted wires:
+# 160 ps at a partition pin (the views' 200 ps budget) and 256 ps at a cell pin (the Liberty's 320 ps).
+export ECO_SPACING_FACE_SLEW_PS = 160
+export ECO_SPACING_CELL_SLEW_PS = 256
 export ECO_SLEW_MARGIN = 20
 export ECO_SETUP_SLACK_MARGIN = 2
 export ECO_HOLD_SLACK_MARGIN = 5

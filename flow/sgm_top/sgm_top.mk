@@ -21,7 +21,7 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/sgm_top/config.mk
 TOP_FACE_STAGES = 6_final 5_route 4_cts 3_place 3_5_place_dp 3_3_place_gp 2_floorplan
 FACE_DB ?= $(firstword $(foreach stage,$(TOP_FACE_STAGES),$(wildcard build/sgm_face/$(REV)/results/$(stage).odb)))
 
-.PHONY: top-abstract-face top-synth top-floorplan top-place top-congestion top-cts top-route top-route-eco top-final top-clean
+.PHONY: top-abstract-face top-synth top-floorplan top-place top-congestion top-cts top-route top-route-eco top-route-spacing top-final top-clean
 
 # Partition views, one openroad session a corner
 top-abstract-face: $(TOP_VIEWS)/sgm_face_slow.lib $(TOP_VIEWS)/sgm_face_fast.lib $(TOP_VIEWS)/sgm_face_typical.lib
@@ -80,6 +80,13 @@ top-route-eco:
 	$(TOP_FLOW) SGM_STAGE=backend run RUN_SCRIPT=flow/sgm_top/route_eco.tcl RUN_LOG_NAME_STEM=5_3_route_eco
 	$(TOP_FLOW) SGM_STAGE=backend run RUN_SCRIPT=flow/sgm_top/route_eco_apply.tcl RUN_LOG_NAME_STEM=5_3_route_eco_apply
 	$(TOP_FLOW) SGM_STAGE=backend do-5_route do-5_route.sdc
+
+# A trial of the slew class: the nets over the slew thresholds routed again with a wider M7 spacing, on the
+# apply session's database. Its detailed route did not converge, so top-route-eco does not run it.
+top-route-spacing:
+	$(TOP_FLOW) SGM_STAGE=backend run RUN_SCRIPT=flow/sgm_top/route_eco_spacing.tcl RUN_LOG_NAME_STEM=5_3_route_eco_spacing
+	cp $(TOP_RESULTS)/5_3_spacing.odb $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) SGM_STAGE=backend do-5_route.sdc
 
 # The stages run without the flow's own dependencies: those count the hook scripts by date, and a hook edited
 # after the floorplan made the flow's finish target build the top again from the floorplan on (tenth pass).
