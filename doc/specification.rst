@@ -207,7 +207,9 @@ Repeaters over the partition rows
 
    The row pitch is 224.1 + 9.996 = 234.1 um, so one repeater reaches over one row but never over two. One repeater therefore stands in every gap that a net crosses, and one in the driver's own gap when a whole row follows it, on the edge of the gap next to the row that it drives over. The longest wire between repeaters is then a row and both of its channels, 244 um, which the timer reads at 163 ps. With the extraction rules' densest capacitance (``M7_CAPACITANCE=0.187``, commit d113a30) it reads 202 ps there, and the reach shrinks to 280 um. That leaves 76 um (M7 equivalent) for a jog along a channel. ``flow/sgm_top/channel_repeaters.tcl`` inserts the repeaters on the placed top, and only a buffer or inverter of at least eight times the unit drive that stands in its gap and drives a single load counts as a repeater already.
 
-   The routed and extracted top reads more than either figure. Where the seam buses run side by side over a row at minimum spacing, a 206 um M7 wire of the short top carries 2.58 kOhm, 4 to 11 fF to ground and 25 to 51 fF of coupling to its neighbours (0.123 fF/um to each). The extraction gives such a straight segment one resistor and puts all of its coupling on the node at the load, so the Elmore delay at the pin is about twice that of the same wire with its coupling spread along it, and a BUFx16f in the channel below reaches the partition pin at 218 to 445 ps (runs/top_route.rst, tenth and fourteenth passes). The reach above therefore holds only for a wire with room beside it. Of the short top's 250 pins over their limit, 209 end such a run over a row and 21 a run of the same length on M3 or M5 in the spine. A rule of twice the width and spacing on M7 for every net over a partition row (2,100 nets) would about halve both the resistance and the coupling, at two M7 tracks a wire, but the global router did not finish its first route with it: it dropped the rule from 900 nets over 77 minutes and was stopped (eleventh pass). M7's width table allows signal wires of 32 nm only, so the legal form of such a rule keeps the width and takes 96 nm of spacing, which also leaves the tracks beside each wire empty. Given to the detailed router alone on 2,032 nets, it made the first pass four times as slow and was stopped (twelfth pass). Given with 160 nm to the 518 nets over 80% of their limit on the routed short top, as a reroute among the kept wires, it read 20,361 violations after the first pass, because the kept neighbours at the minimum spacing left no room for it (fourteenth pass). The partition pins at the end of such runs stay over their 200 ps, which is open.
+   The routed and extracted top reads more than either figure. Where the seam buses run side by side over a row at minimum spacing, a 206 um M7 wire of the short top carries 2.58 kOhm, 4 to 11 fF to ground and 25 to 51 fF of coupling to its neighbours (0.123 fF/um to each). The extraction gives such a straight segment one resistor and puts all of its coupling on the node at the load, so the Elmore delay at the pin is about twice that of the same wire with its coupling spread along it, and a BUFx16f in the channel below reaches the partition pin at 218 to 445 ps (runs/top_route.rst, tenth and fourteenth passes). The reach above therefore holds only for a wire with room beside it. Of the short top's 250 pins over their limit, 209 end such a run over a row and 21 a run of the same length on M3 or M5 in the spine. A rule of twice the width and spacing on M7 for every net over a partition row (2,100 nets) would about halve both the resistance and the coupling, at two M7 tracks a wire, but the global router did not finish its first route with it: it dropped the rule from 900 nets over 77 minutes and was stopped (eleventh pass). M7's width table allows signal wires of 32 nm only, so the legal form of such a rule keeps the width and takes 96 nm of spacing, which also leaves the tracks beside each wire empty. Given to the detailed router alone on 2,032 nets, it made the first pass four times as slow and was stopped (twelfth pass). Given with 160 nm to the 518 nets over 80% of their limit on the routed short top, as a reroute among the kept wires, it read 20,361 violations after the first pass, because the kept neighbours at the minimum spacing left no room for it (fourteenth pass).
+
+   The top's global route therefore gives M7 every other north-south track, 0.128 um apart (``flow/sgm_top/m7_tracks.tcl``). No two M7 wires then stand nearer than 96 nm, where each neighbour couples 0.051 fF/um instead of 0.123, so a run over a row carries about 21 fF of coupling rather than 51 fF, and the Elmore delay at its pin falls from about 142 ps to 65 ps. The partitions' M7 holds at most 48 wires in 10 um, where 78 tracks remain. Routed so from the clock-tree databases, the short top kept 26 and the full top 45 pins over their limit at SS, from 250 and 365 (fifteenth pass), and the class stays open until the remaining runs in the spine, the north margin's broadcast and the seam entry registers are mended and the route ECO and sign-off have run.
 
    A partition pin is given 200 ps of slew rather than 256 ps, because the partition views are single numbers taken at one input slew (``flow/common/timing_view.tcl``): the views are written at 200 ps and state it as each input's ``max_transition``. The longest wire from a repeater to a partition pin is again a row and its channels, 244 um at 163 ps (202 ps with the densest capacitance), so the same spacing serves the partition pins. Against a step at the pin, the budget costs ``cfg_addr[1]`` 49 ps of setup inside the partition, which flat timing charged to the top's path anyway.
 

@@ -436,3 +436,23 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 11,421 at 90% of the first pass
      - no cell changed
      - top_route.rst
+   * - sgm_top short (trial), every other M7 track, global and detailed route from the clock-tree database of b9dd085
+     - ``flow/sgm_top/m7_tracks.tcl`` as first committed
+     - detailed route, then fill and finish; sign-off's electrical group only
+     - -41.2 in the flow's extraction, before the route ECO
+     - not measured
+     - +8.6 in the flow's extraction, before the route ECO
+     - 0
+     - 0 after 6 passes (5,664, 815, 401, 1, 1, 0), 3,741 s
+     - 26 pins over the slew limit at SS (sign-off), worst 625.1 ps
+     - top_route.rst
+   * - sgm_top full (trial), the same from the thirteenth pass's clock-tree database
+     - the same
+     - detailed route, then fill and finish; sign-off's electrical group only
+     - +205.8 in the flow's extraction, before the route ECO
+     - not measured
+     - +4.6 in the flow's extraction, before the route ECO
+     - 0
+     - 0, 4,471 s
+     - 45 pins over the slew limit at SS (sign-off), worst 467.8 ps
+     - top_route.rst

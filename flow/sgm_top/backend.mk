@@ -27,6 +27,10 @@ export TOP_GRT_REPAIR = 1
 # The stage fails on overflow; TOP_GRT_ALLOW_OVERFLOW = 1 lets a trial go on to the detailed router.
 export TOP_GRT_ALLOW_OVERFLOW ?= 0
 export DETAILED_ROUTE_END_ITERATION = 20
+# The global route gives M7 every other north-south track (flow/sgm_top/m7_tracks.tcl), so that no two wires over
+# a partition row stand at the minimum spacing. On the clock-tree databases this left 26 (short) and 45 (full)
+# pins over the slew limit after the detailed route, from 250 and 365 (runs/top_route.rst, fifteenth pass).
+export TOP_M7_EVERY_OTHER_TRACK ?= 1
 # With TOP_ROW_NDR = 1 the detailed router keeps 96 nm of M7 spacing on the nets over a partition row
 # (flow/sgm_top/row_crossing_ndr.tcl).
 export PRE_DETAIL_ROUTE_TCL = flow/sgm_top/row_crossing_ndr.tcl

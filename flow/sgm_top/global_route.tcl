@@ -3,6 +3,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
+# Keep every other M7 track, for the spacing of the runs over the partition rows
+if {$::env(TOP_M7_EVERY_OTHER_TRACK)} {
+    source flow/sgm_top/m7_tracks.tcl
+}
+
 # Put a repeater in every gap that a net crosses
 # The channel moves after the tree treat a chain of repeaters as single cells and gather them beside their
 # driver (runs/top_route.rst, seventh pass), so the repeaters of nets over the partition rows are placed here, in

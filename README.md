@@ -4,7 +4,7 @@ Onshore-SGM is the omnidirectional semi-global stereo matcher of a robot depth c
 
 ![Routed sgm_top, revision full (the twelfth pass's routing, which the thirteenth keeps): six partitions in two columns around the spine, the seam buses on M7 over them, no routing violation](runs/sgm_top_route.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The partition `sgm_face` is signed off in both revisions: in `full` it ends SIGNOFF PASS at commit bac6e6b (setup +6.1 ps, hold +3.4 ps, port skew 46.2 ps against 55.6 ps, runs/face_route.rst), and in `short`, carried over from that placement with the Abacus legalizer, at commit 00edb62 (setup +1.7 ps, hold +2.4 ps, runs/face_carry_over.rst), and both pass the release bars (`signoff run --release`). The top `sgm_top` in revision `full` ends SIGNOFF OPEN in its thirteenth pass (built at commit 6947d36, signed off again and recorded at 038c553): 28 checks pass, among them routing, LVS, the sampled DRC, setup (+178.7 ps, with the scan inputs' setup paths false in mode func) and hold (+3.7 ps) in both modes at every corner, clocks and IR drop (1.357%), and flat timing across both levels passes. Those figures are timed on partition views that now carry the partition's own 5% OCV derate, which `write_timing_model` had left out (11 to 17 ps of hold at FF). Its one open check is 365 pins over the slew limit, mostly partition inputs at the end of M7 seam runs over a partition row beside neighbours at the minimum spacing, which four attempts have not closed (runs/top_route.rst). The short top, rebuilt from its floorplan, routes without violations, and `make compare-pins` shows every kept pin of both levels unchanged between the two routed revisions. Its route ECO adds 77 hold buffers on `u_face0`'s input bus and one scan link and moves five registers to a nearer clock leaf, and with that it ends SIGNOFF OPEN at commit b9dd085 on the same slew class alone (setup +11.1 ps, hold +5.0 ps, clock pin slew 53.8 ps), with flat timing passing (runs/top_route.rst). Neither top is signed off while the slew class is open, and `signoff run --release` fails both tops on it (runs/top_route.rst, section Release runs of the two tops).
+The design is **not signed off**, and release 1.0 has not been made. The partition `sgm_face` is signed off in both revisions: in `full` it ends SIGNOFF PASS at commit bac6e6b (setup +6.1 ps, hold +3.4 ps, port skew 46.2 ps against 55.6 ps, runs/face_route.rst), and in `short`, carried over from that placement with the Abacus legalizer, at commit 00edb62 (setup +1.7 ps, hold +2.4 ps, runs/face_carry_over.rst), and both pass the release bars (`signoff run --release`). The top `sgm_top` in revision `full` ends SIGNOFF OPEN in its thirteenth pass (built at commit 6947d36, signed off again and recorded at 038c553): 28 checks pass, among them routing, LVS, the sampled DRC, setup (+178.7 ps, with the scan inputs' setup paths false in mode func) and hold (+3.7 ps) in both modes at every corner, clocks and IR drop (1.357%), and flat timing across both levels passes. Those figures are timed on partition views that now carry the partition's own 5% OCV derate, which `write_timing_model` had left out (11 to 17 ps of hold at FF). Its one open check is 365 pins over the slew limit, mostly partition inputs at the end of M7 seam runs over a partition row beside neighbours at the minimum spacing, which four attempts have not closed (runs/top_route.rst). The short top, rebuilt from its floorplan, routes without violations, and `make compare-pins` shows every kept pin of both levels unchanged between the two routed revisions. Its route ECO adds 77 hold buffers on `u_face0`'s input bus and one scan link and moves five registers to a nearer clock leaf, and with that it ends SIGNOFF OPEN at commit b9dd085 on the same slew class alone (setup +11.1 ps, hold +5.0 ps, clock pin slew 53.8 ps), with flat timing passing (runs/top_route.rst). Neither top is signed off while the slew class is open, and `signoff run --release` fails both tops on it (runs/top_route.rst, section Release runs of the two tops). Its cause is the coupling between M7 runs at the minimum spacing, which the extraction puts at the load. A trial that gives M7 every other track, routed from each revision's clock-tree database, left 26 (short) and 45 (full) pins over the limit after the detailed route, as sign-off's electrical group reads them, and the top's global route now does so; neither revision has been through its route ECO and sign-off with it (runs/top_route.rst, fifteenth pass).
 
 ## Targets and measured results
 
@@ -18,7 +18,7 @@ Both revisions, each named where a row gives it. Every figure names its run and 
 | scan shift clock | 100 MHz, exclusive | partition: met in mode `shift`; top, both revisions: setup met in mode `shift`, hold as in mode func | same runs | met |
 | scan chains, reset | every chain shifts; no control output unknown after reset | full, twelfth pass's final netlists (the thirteenth changes flavours only): `make four-state-netlist` 15 of 15 (1,703 s), `make scan-shift-top` 8 chains of 4,313 to 4,320 flops (3,154 s); short, the buffer ECO's netlist before its one clock flavour: 15 of 15 (1,279 s), 8 chains, 0 failures (2,546 s) | twelfth pass; 754e844 (runs/top_route.rst) | met |
 | port skew, clock slew | within 55.6 ps of the mean, 60 ps | partition full: port skew 46.2 ps at SS, clock pin slew 55.5 ps at TT; short: 44.1 ps, 48.2 ps; top full, thirteenth pass: 26.8 ps, 47.2 ps at TT; top short: 31.4 ps, 53.8 ps at TT | bac6e6b; 00edb62; 6947d36; b9dd085 | met |
-| slew, capacitance | Liberty limits (320 ps), 200 ps at partition inputs | partition full passes (worst 317.7 ps), short passes (314.1 ps); top full, thirteenth pass: 365 pins over at SS (worst 824.9 ps), 196 of them partition inputs at the end of M7 runs over a row; top short: 250 pins over (worst 890.2 ps), 209 at the end of a 206 um M7 run over a row, whose coupling to neighbours at the minimum spacing the extraction puts at the load, and 21 at the end of M3 or M5 runs in the spine; capacitance passes | bac6e6b; 00edb62; 6947d36; b9dd085 (runs/top_route.rst, fourteenth pass) | open at the top after four attempts |
+| slew, capacitance | Liberty limits (320 ps), 200 ps at partition inputs | partition full passes (worst 317.7 ps), short passes (314.1 ps); top full, thirteenth pass: 365 pins over at SS (worst 824.9 ps), 196 of them partition inputs at the end of M7 runs over a row; top short: 250 pins over (worst 890.2 ps), 209 at the end of a 206 um M7 run over a row, whose coupling to neighbours at the minimum spacing the extraction puts at the load, and 21 at the end of M3 or M5 runs in the spine; capacitance passes; trial with every other M7 track, before its route ECO: short 26 pins over (worst 625.1 ps), full 45 (worst 467.8 ps) | bac6e6b; 00edb62; 6947d36; b9dd085; trial on the clock-tree databases, `signoff run --only electrical` (runs/top_route.rst, fourteenth and fifteenth passes) | open at the top after five attempts |
 | static IR drop | 1.2% partition, 1.8% top, 3% together | partition full 0.659%, short 0.797%; top full, thirteenth pass, 1.357%; top short 1.498%; together at the worst partition's supply pins 2.016% (full) and 2.296% (short) (`scripts/ir_sum.py`) | bac6e6b; 00edb62; 6947d36; b9dd085 | met |
 | routing, LVS | no violation | partitions: none in either revision; top full (twelfth pass's routing, kept by the thirteenth) and top short (after its buffer ECO): 0 routing violations, 0 shorts, 0 opens | bac6e6b, 00edb62; 6947d36; b9dd085 | met |
 | DRC | no marker of the kit's deck | partitions and both tops: none outside the 18 rules that stock blocks break too, on the windows that the command samples (full top: 735 of 3,672, and another 735 in a second draw; short top: 674 of 3,366, 3,702 s, signoff 1.6d); the project's whole-die run of the deck does not finish (latch-up rule past 4,842 s on the partition) | 6947d36 (full top), b9dd085 (short top); runs/drc_full.rst | met on the sampled windows; the rest open (tool) |
@@ -32,9 +32,9 @@ Both revisions, each named where a row gives it. Every figure names its run and 
 
 ## Status
 
-Closed: RTL and bench, constraints by mode, the partition flow to GDS with its route ECO on extracted wires, the partition signed off in both revisions (both also under the release bars), the top's flow to GDS with the channel repeaters and the side pin routes, partition views that carry the partition's derates, the full top signed off on every check but the slew class, flat timing of the full top, the Abacus legalizer and the partition's carry-over, the short top routed without violations and signed off on every check but the slew class after its buffer ECO, flat timing of both revisions, the pin comparison of the two routed revisions, the port timing tables of the partition in both revisions and of the full top, and the hand-off views of both levels in both revisions (`make handoff-sgm_face`, `make handoff-sgm_top`; the short top's are not a candidate, since it is not signed off), with the port timing table of the short top too. Open items, each with its figure, are in `signoff/pending`: at the top, slew at the end of M7 runs over a row (both revisions); the sampled DRC (a fault of the command); the north margin's channel load and the hold buffer count. `make signoff` from a clean checkout has not been run on the current commit, and release 1.0 is not made, since the top is not signed off in either revision.
+Closed: RTL and bench, constraints by mode, the partition flow to GDS with its route ECO on extracted wires, the partition signed off in both revisions (both also under the release bars), the top's flow to GDS with the channel repeaters and the side pin routes, partition views that carry the partition's derates, the full top signed off on every check but the slew class, flat timing of the full top, the Abacus legalizer and the partition's carry-over, the short top routed without violations and signed off on every check but the slew class after its buffer ECO, flat timing of both revisions, the pin comparison of the two routed revisions, the port timing tables of the partition in both revisions and of the full top, and the hand-off views of both levels in both revisions (`make handoff-sgm_face`, `make handoff-sgm_top`; the short top's are not a candidate, since it is not signed off), with the port timing table of the short top too. Open items, each with its figure, are in `signoff/pending`: at the top, slew at the end of M7 runs over a row (both revisions; the flow now routes M7 on every other track, which no full pass has used yet); the sampled DRC (a fault of the command); the north margin's channel load and the hold buffer count. `make signoff` from a clean checkout has not been run on the current commit, and release 1.0 is not made, since the top is not signed off in either revision.
 
-`make test` passed 10 of 10 steps through `.ci/run` in a fresh clone with an empty HOME at commit 955c3f2 (the partition's views, written at placement with the derates, agreed with `write_timing_model` within 0.00 ps before the derates went in); later commits change the top's route ECO stage, which `make test` does not run, and records and documents.
+`make test` passed 10 of 10 steps through `.ci/run` in a fresh clone with an empty HOME at commit 955c3f2 (the partition's views, written at placement with the derates, agreed with `write_timing_model` within 0.00 ps before the derates went in); later commits change the top's global route and route ECO stages, which `make test` does not run, and records and documents.
 
 ## RTL freeze
 
