@@ -96,7 +96,7 @@ The SRAMs are charged at 3 mW (256x128) and 2 mW (256x64) each, 204 mW for the s
 Clock
 -----
 
-``clk`` (900 MHz) and ``scan_clk`` (100 MHz) enter on the north edge beside x = 250 um and pass one clock mux, which ``test_mode`` switches. The tree runs down the spine and is balanced to the latency of the partition views, so that the top's port registers and the partitions' registers see the same mean arrival. In the twelfth pass of revision ``full`` the route ECO balanced the six partition clock pins to 552.5 ps and the top's register groups to 888.8 ps from the ``clk`` pin at SS, on the flow's own extraction, and sign-off reads a mean arrival of 832.6 ps at SS, 649.4 ps at TT and 547.6 ps at FF at the top's registers. The partition's share of the latency comes from its timing view, so these figures are estimates. Port budgets count from the mean clock arrival at the port registers (below), so the insertion delay does not enter them.
+``clk`` (900 MHz) and ``scan_clk`` (100 MHz) enter on the north edge beside x = 250 um and pass one clock mux, which ``test_mode`` switches. The tree runs down the spine and is balanced to the latency of the partition views, so that the top's port registers and the partitions' registers see the same mean arrival. In the fifteenth pass of revision ``full`` the route ECO balanced the six partition clock pins to 554.4 ps and the top's register groups to 890.7 ps from the ``clk`` pin at SS, on the flow's own extraction, and sign-off reads a mean arrival of 834.7 ps at SS, 651.0 ps at TT and 548.9 ps at FF at the top's registers. The partition's share of the latency comes from its timing view, so these figures are estimates. Port budgets count from the mean clock arrival at the port registers (below), so the insertion delay does not enter them.
 
 Port budgets
 ------------

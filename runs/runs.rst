@@ -456,3 +456,13 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0, 4,471 s
      - 45 pins over the slew limit at SS (sign-off), worst 467.8 ps
      - top_route.rst
+   * - sgm_top full, fifteenth pass: every other M7 track from the thirteenth pass's clock tree, route ECO by flavours
+     - 281301d, signed off at e621a5f
+     - GDS and sign-off (SIGNOFF OPEN, electrical)
+     - +181.9 at sign-off
+     - 0
+     - +5.6 at sign-off
+     - 0
+     - 0 after the detailed route (6,189, 1,226, 462, 20, 19, then 0); DRC passes on the sampled windows
+     - 25,080 cells; 45 pins over the slew limit at SS (worst 467.8 ps); IR 1.357%
+     - top_route.rst
