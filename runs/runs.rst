@@ -466,3 +466,13 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0 after the detailed route (6,189, 1,226, 462, 20, 19, then 0); DRC passes on the sampled windows
      - 25,080 cells; 45 pins over the slew limit at SS (worst 467.8 ps); IR 1.357%
      - top_route.rst
+   * - sgm_top short, fifteenth pass: every other M7 track from the clock tree of b9dd085, route ECO with 92 hold buffers
+     - 281301d, signed off at 8175300
+     - GDS and sign-off (SIGNOFF OPEN, electrical); flat timing FAIL
+     - +33.5 at sign-off
+     - 0
+     - +5.8 at sign-off (flat timing -2.9 at FF)
+     - 0
+     - 0 after the route ECO's 4 passes (138, 3, 2, 0); DRC passes on the sampled windows
+     - 26,053 cells; 26 pins over the slew limit at SS (worst 625.1 ps); IR 1.498%
+     - top_route.rst

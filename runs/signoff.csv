@@ -48,16 +48,16 @@ sgm_top-full,wire_length_um,759490
 sgm_top-short,bench_cube_cycles,262161
 sgm_top-short,bench_cube_us,291.261
 sgm_top-short,bench_latency_cycles,33
-sgm_top-short,cell_area_um2,4341.4
+sgm_top-short,cell_area_um2,4317.84
 sgm_top-short,core_area_um2,327231
 sgm_top-short,die_area_um2,327515
 sgm_top-short,excepted_endpoints,112
 sgm_top-short,exceptions,12
-sgm_top-short,hold_slack_ns,0.005007
+sgm_top-short,hold_slack_ns,0.005708
 sgm_top-short,max_delays_ns,1.111
 sgm_top-short,period_ns,1.111
-sgm_top-short,power_mw,462.23
-sgm_top-short,setup_slack_ns,0.011081
+sgm_top-short,power_mw,462.224
+sgm_top-short,setup_slack_ns,0.033491
 sgm_top-short,synth_cells,9406
 sgm_top-short,timed_endpoints,23350
-sgm_top-short,wire_length_um,721508
+sgm_top-short,wire_length_um,716409
