@@ -16,7 +16,7 @@ Both revisions, each named where a row gives it. Every figure names its run and 
 | core clock, top | same | full, fifteenth pass, on derated partition views: setup +181.9 ps at SS with the scan inputs' setup paths false in mode func (thirteenth pass +178.7 ps at 038c553, +9.9 ps on `scan_in[4]` before, 6947d36), hold +5.6 ps at FF, met in both modes at every corner; short, fifteenth pass: setup +33.5 ps at SS, hold +5.8 ps at FF and +6.0 ps at SS (b9dd085: +11.1, +5.0 and +9.7 ps) | `signoff run signoff/sgm_top.toml -D rev=full --record` at e621a5f (fifteenth pass); `-D rev=short` at 8175300 (fifteenth pass) (runs/top_route.rst) | met |
 | flat timing | same, across both levels | full, fifteenth pass: setup +29.6 ps at SS, hold +6.3 ps at SS and +2.3 ps at FF (thirteenth pass +27.3 ps and +3.4 ps); short, fifteenth pass: setup +9.7 ps at SS, hold -1.7 ps at SS (2 endpoints) and -2.9 ps at FF (24 endpoints, `out_data_0`); b9dd085 passed (+2.3 ps at SS, +4.0 ps at FF) | `make flat-timing`, full at e621a5f, short at 8175300 | met in full; short misses by 2.9 ps |
 | scan shift clock | 100 MHz, exclusive | partition: met in mode `shift`; top, both revisions: setup met in mode `shift`, hold as in mode func | same runs | met |
-| scan chains, reset | every chain shifts; no control output unknown after reset | full, fifteenth pass's final netlists: `make four-state-netlist` 15 of 15 (1,565 s), `make scan-shift-top` 8 chains of up to 4,320 flops, 0 failures (2,827 s); short, fifteenth pass's netlists: `make four-state-netlist` 15 of 15 (1,341 s), `make scan-shift-top` had not finished at this commit (on the netlist of b9dd085: 8 chains, 0 failures, 2,546 s) | e621a5f; 8175300 (runs/top_route.rst) | met |
+| scan chains, reset | every chain shifts; no control output unknown after reset | full, fifteenth pass's final netlists: `make four-state-netlist` 15 of 15 (1,565 s), `make scan-shift-top` 8 chains of up to 4,320 flops, 0 failures (2,827 s); short, fifteenth pass's netlists: `make four-state-netlist` 15 of 15 (1,341 s), `make scan-shift-top` 8 chains of up to 4,320 flops, 0 failures (2,653 s) | e621a5f; 8175300 (runs/top_route.rst) | met |
 | port skew, clock slew | within 55.6 ps of the mean, 60 ps | partition full: port skew 46.2 ps at SS, clock pin slew 55.5 ps at TT; short: 44.1 ps, 48.2 ps; top full, fifteenth pass: 26.3 ps, 52.7 ps at TT; top short, fifteenth pass: 42.0 ps, 57.7 ps at TT | bac6e6b; 00edb62; e621a5f; 8175300 | met |
 | slew, capacitance | Liberty limits (320 ps), 200 ps at partition inputs | partition full passes (worst 317.7 ps), short passes (314.1 ps); top full, fifteenth pass: 45 pins over at SS (worst 467.8 ps; thirteenth pass 365, worst 824.9 ps), 15 of them partition inputs at the end of M7 runs over a row at up to 234 ps, 30 cell inputs at the end of channel runs; top short, fifteenth pass: 26 pins over (worst 625.1 ps, a spine M3 run); at b9dd085 250 (worst 890.2 ps), 209 of them at the end of a 206 um M7 run over a row, whose coupling to neighbours at the minimum spacing the extraction puts at the load; capacitance passes | bac6e6b; 00edb62; e621a5f; 8175300 (runs/top_route.rst, fourteenth and fifteenth passes) | open at the top after five attempts |
 | static IR drop | 1.2% partition, 1.8% top, 3% together | partition full 0.659%, short 0.797%; top full, fifteenth pass, 1.357%; top short 1.498%; together at the worst partition's supply pins 2.016% (full) and 2.296% (short) (`scripts/ir_sum.py`) | bac6e6b; 00edb62; e621a5f; 8175300 | met |
