@@ -138,7 +138,7 @@ In mode ``func`` the setup paths from ``scan_in`` are false, because no register
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released through a two-stage synchronizer. It must stay low for at least 16 cycles of ``clk``, and you must assert it together with the warp engine's stream reset, because a reset in mid-frame abandons the frame and face 0 is read as packets again after the release. ``in_ready_0`` rises no later than the eighth cycle after ``rst_n`` rises at the pin. The interface, section Reset, gives the full rule.
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer. It must stay low for at least 16 cycles of ``clk``, and you must assert it together with the warp engine's stream reset, because a reset in mid-frame abandons the frame and face 0 is read as packets again after the release. The interface, section Reset, gives the cycles at which the ports follow a reset.
 
 Scan and test mode
 ------------------

@@ -50,7 +50,7 @@ Top ports
      - in
      - 1
      - north
-     - scan shift clock, 100 MHz, used only when ``test_mode`` is high
+     - scan shift clock, 100 MHz. It is masked while ``test_mode`` is low and may then run or stand still.
    * - ``rst_n``
      - in
      - 1
@@ -119,7 +119,7 @@ A depth beat carries four depth pixels of one row of the face proper (rows and c
    * - bits
      - content
    * - ``[16k+4 : 16k]``
-     - disparity of pixel k, 0 to DISPARITIES-1
+     - disparity of pixel k, 0 to 23 (DISPARITIES = 24)
    * - ``[16k+7 : 16k+5]``
      - zero
    * - ``[16k+15 : 16k+8]``
@@ -127,7 +127,7 @@ A depth beat carries four depth pixels of one row of the face proper (rows and c
 
 A face of size S produces (S-4) x (S-4) / 4 depth beats, in raster order of the face proper.
 
-``out_data_N`` is also defined while ``out_valid_N`` is low. Between two depth beats, each depth pixel holds its value from the earlier beat until it takes its value for the later one, so pixel k changes at most once in between. After the last depth beat of a frame, ``out_data_N`` holds that beat until the first depth pixel of the next frame replaces it. A reset sets ``out_data_N`` to zero.
+``out_data_N`` is also defined while ``out_valid_N`` is low. Between two depth beats, each depth pixel holds its value from the earlier beat until it takes its value for the later one, so pixel k changes at most once in between. After the last depth beat of a frame, ``out_data_N`` holds that beat until the first depth pixel of the next frame replaces it. A reset sets ``out_data_N`` to zero at the edge given in the section Reset.
 
 Configuration registers
 -----------------------
@@ -184,7 +184,7 @@ Outside a frame, face 0 carries one-beat packets. Faces 1 to 5 are not ready out
      - zero
      - zero
 
-Every other beat is malformed: an unknown code, a nonzero field that must be zero, or a write to an address above 2. A malformed packet sets ``flag_error[0]``. A start packet while ``SIZE`` is below 16, above 256 or not a multiple of 4 sets ``flag_error[1]``. Either error puts the decoder in its halt state (below). A packet that sets an error has no other effect.
+Every other beat is malformed: an unknown code, a nonzero field that must be zero, or a write to an address above 2. A malformed packet sets ``flag_error[0]``. A start packet while ``SIZE`` is below 16, above 256 or not a multiple of 4 sets ``flag_error[1]``. Either bit rises in the third cycle after the transfer of the packet that sets it, and it holds until reset. Either error puts the decoder in its halt state (below). A packet that sets an error has no other effect.
 
 Face 0 takes at most one packet every two cycles: ``in_ready_0`` is low in the cycle after each packet transfer. A write takes effect before any later start packet, because writes and frame starts travel to the partitions through the same pipeline in order.
 
@@ -192,26 +192,26 @@ Frame protocol
 --------------
 
 #. After reset, face 0 is ready for packets. ``in_ready_1`` to ``in_ready_5`` are low.
-#. The warp engine writes the registers it wants to change and sends a start packet. From the start packet on, ``flag_busy`` is high and ``flag_done`` is low.
-#. The frame's beats are then taken on all six faces together. A beat is taken in a cycle in which ``in_ready_N`` is high on all six faces at once; the warp engine must hold ``in_valid_N`` and ``in_data_N`` until the transfer. ``in_ready_N`` rises only when all six ``in_valid_N`` were high three cycles before, at least 16 cycles after the previous transfer, and in a cycle whose pixel phase (a free-running count modulo 4 from reset) is the same as that of the first beat. With every valid held high, beats are taken exactly every 16 cycles.
+#. The warp engine writes the registers it wants to change and sends a start packet. ``flag_busy`` rises and ``flag_done`` falls in the fourth cycle after the start packet's transfer. A start packet taken in the first cycle in which face 0 is ready again after a frame leaves ``flag_done`` high for three more cycles.
+#. The frame's beats are then taken on all six faces together. A beat is taken in a cycle in which ``in_ready_N`` is high on all six faces at once; the warp engine must hold ``in_valid_N`` and ``in_data_N`` until the transfer. ``in_ready_N`` rises only when all six ``in_valid_N`` were high three cycles before. For the first beat of a frame it can rise in the sixth cycle after the start packet's transfer and then in every fourth cycle. For each later beat it can rise 16 cycles after the previous transfer and then in every fourth cycle. With every valid held high, beats are taken exactly every 16 cycles.
 #. Each depth beat leaves on ``out_data_N`` exactly L cycles after the transfer of the input beat that completes its census windows, on every face. For output beat b of output row r (rows counted from 0 in the face proper) this is input beat b + 1 of input row r + 4, that is input beat (r + 4) x S / 4 + b + 1 of the frame, counted from 0. L is a constant of the design, at most 40, and is the same on all faces.
-#. After the last of the frame's S x S / 4 beats, no face is ready until the partitions have sent their last depth beat and their last seam costs. Then ``flag_busy`` falls, ``flag_done`` rises, and face 0 is ready for packets again. A packet can therefore never change the settings of a frame that is still in the pipeline.
+#. After the last of the frame's S x S / 4 beats, no face is ready until the partitions have sent their last depth beat and their last seam costs. In the seventh cycle after the last depth beat, ``flag_busy`` falls, ``flag_done`` rises and face 0 is ready for packets again (``in_ready_0`` rises). A packet can therefore never change the settings of a frame that is still in the pipeline.
 
 There is no back-pressure on the depth beats.
 
 Halt state
 ----------
 
-After an error the decoder is halted until the next reset. In the halt state every ``in_ready_N`` is high in every cycle, every beat is taken and discarded, no register is written and no frame starts. Pixel data that follows a rejected start packet is therefore never decoded as packets. A halt during a frame is not possible, because packets are decoded only between frames.
+After an error the decoder is halted until the next reset. Every ``in_ready_N`` is low in the three cycles after the transfer of the packet that sets the error, and high from the fourth. In the halt state every ``in_ready_N`` is high in every cycle, every beat is taken and discarded, no register is written and no frame starts. Pixel data that follows a rejected start packet is therefore never decoded as packets. A halt during a frame is not possible, because packets are decoded only between frames.
 
 Reset
 -----
 
 ``rst_n`` is asserted asynchronously and released in step with ``clk`` by a two-stage synchronizer. It must stay low for at least 16 cycles of ``clk``, which covers the synchronizer, the two-stage reset pipeline into the partitions and the deepest clock-gated register.
 
-While reset is asserted inside the block, every ``in_ready_N`` is low, every ``out_valid_N`` is low and the flags are low. Every register with a function has a synchronous reset, except the SRAM contents, which are not reset, and pure pipeline data registers, whose contents are qualified by a valid bit that is reset. A reset in mid-frame abandons the frame: the seam valid flags are cleared and face 0 is read as packets again after the release. You must therefore assert ``rst_n`` together with the warp engine's stream reset.
+Every ``in_ready_N`` falls as soon as ``rst_n`` falls, also while ``clk`` is stopped. Every ``out_valid_N`` and the flags are low from the second rising edge of ``clk`` after ``rst_n`` falls, so a depth beat due at the first edge still leaves with its data. ``out_data_N`` carries pipeline data up to the fifth rising edge after ``rst_n`` falls and is zero from that edge on. Every register with a function has a synchronous reset, except the SRAM contents, which are not reset, and pure pipeline data registers, whose contents are qualified by a valid bit that is reset. A reset in mid-frame abandons the frame: the seam valid flags are cleared and face 0 is read as packets again after the release. You must therefore assert ``rst_n`` together with the warp engine's stream reset.
 
-``in_ready_0`` rises no later than the eighth cycle after ``rst_n`` rises at the pin, and a packet can be transferred in the first cycle in which it is high. There is only one reset; the scan clock domain has no state of its own.
+``in_ready_0`` rises at the fourth rising edge of ``clk`` after ``rst_n`` rises at the pin, and a packet can be transferred in the first cycle in which it is high. There is only one reset; the scan clock domain has no state of its own.
 
 Ordering where requests meet
 ----------------------------
@@ -335,7 +335,7 @@ A partition runs a frame only from a ``frame_start``. After a reset it runs none
 Seam bus
 --------
 
-A seam bus carries one cost vector per position of an edge of the face proper, positions 0 to S-5. A vector is sent as two beats on consecutive cycles, each with the valid bit high: first disparities 0 to 15, then disparities 16 to 31. Within a beat, disparity 16h + i is in bits ``[8i+7 : 8i]``. Lanes at or above DISPARITIES are sent as zero.
+A seam bus carries one cost vector per position of an edge of the face proper, positions 0 to S-5. A vector is sent as two beats on consecutive cycles, each with the valid bit high: first disparities 0 to 15, then disparities 16 to 31. Within a beat, disparity 16h + i is in bits ``[8i+7 : 8i]``. DISPARITIES is 24, and lanes 24 to 31 are sent as zero.
 
 An east exit sends the left path's cost vector at column S-3 of each row, in row order, so position p is row p + 2. A south exit sends the up path's cost vector of each column of row S-3, in column order, so position p is column p + 2.
 

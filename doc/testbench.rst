@@ -82,7 +82,7 @@ These checks run in every run.
    * - watchdog
      - A run that has not ended after about 17 cycles an input beat (four times that with stalls), plus 1,000 cycles a frame, 2,100 cycles a reset line and 20,000 cycles, fails.
 
-The interface document does not give the exact cycle of some responses. The bench allows the following, counted in rising edges of ``clk``:
+For the following responses the bench allows the delays below, counted in rising edges of ``clk``:
 
 .. list-table::
    :header-rows: 1

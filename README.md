@@ -24,6 +24,7 @@ Both revisions, each named where a row gives it. Every figure names its run and 
 | DRC | no marker of the kit's deck | partitions and both tops: none outside the 18 rules that stock blocks break too, on the windows that the command samples (full top: 735 of 3,672 in the fifteenth pass, and on the thirteenth pass another 735 in a second draw; short top: 674 of 3,366 in the fifteenth pass, 3,251 s, signoff 1.6d); the project's whole-die run of the deck does not finish (latch-up rule past 4,842 s on the partition) | e621a5f (full top), 8175300 (short top); runs/drc_full.rst | met on the sampled windows; the rest open (tool) |
 | channel load | no global-route overflow, about 80% of usable tracks | twelfth pass: overflow 0; worst columns north margin 115.4%, C01 85.2%, C12 71.9%, south 38.8% | twelfth pass, runs/top_route.rst | overflow met; north margin over plan |
 | throughput, latency | 291.3 us (262,128 + L cycles), constant L at most 40 | 291.26 us, 33 cycles on every face | bench `test=workload`, 20d0b53; again in the twelfth pass's sign-off | met on RTL |
+| disparity range | planned 32, accepted 24 to 32 | 24 (`DISPARITIES` in the RTL package) | `rtl/pkg/sgm_pkg.sv` at fdfb445 (RTL freeze) | met |
 | cells | plan corrected to 43,000 routed a partition and about 279,000 for the block | partition 46,030 routed (33,536 synthesized), 9,978 of them hold buffers, 6,885 on SRAM inputs; top 25,080 routed in the fifteenth pass (9,406 synthesized; twelfth pass 24,444 with 5,092 hold buffers, 2,884 behind input ports); block 301,260 (`scripts/vt_share.tcl`); short top 26,053, short block 300,499 (fifteenth pass) | bac6e6b; twelfth pass; 8175300; doc/specification.rst, section Planned size | 8% over the block plan, in hold buffers |
 | SLVT share | at most 32% | partition 19.1% (bac6e6b); top full 19.1%; whole block 19.1% (fifteenth pass); short top 18.2%, short block 18.9% (fifteenth pass) | `scripts/vt_share.tcl` | met |
 | utilization, channels | 40% at freeze, at most 56% after the outline change; gaps at most 10 um | 40.1% (full, bac6e6b); 43.7% (short, signed off at 00edb62); top gaps 9.70 to 10.00 um (full), 9.48 to 9.98 um (short floorplan) | `scripts/check_floorplan.tcl`, sign-off | met |
