@@ -188,3 +188,15 @@ Release bars
 ------------
 
 ``signoff run signoff/sgm_face.toml -D rev=short --release -j 3 --out build/signoff/release_sgm_face-short`` on the same database ended ``SIGNOFF PASS sgm_face-short: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with setup +1.7 ps and hold +2.4 ps as in the recorded run. The same run with ``-D rev=full`` on the full partition of commit bac6e6b ended ``SIGNOFF PASS sgm_face-full: 29 passed`` with setup +6.1 ps and hold +3.4 ps. Neither run recorded figures.
+
+Outline rule held to the nanometre
+----------------------------------
+
+``scripts/check_floorplan.tcl`` held the short partition to 205.01 um, the plan's first figure, and accepted a height within 0.3 um and a width within 0.06 um of each outline's figure, so a die one row (0.27 um) or one site (0.054 um) off passed. The specification, section Outline change, gives 240 x 205.2 um (760 rows) and shows that at 759 rows every gap would exceed the 10 um limit. The rule now takes 205.2 um and holds every outline's width and height within 0.5 nm, since each figure is a whole number of nanometres.
+
+A copy of the full partition's floorplan database with its die set to 240 x 204.93 um (759 rows), checked with ``LEVEL=sgm_face REV=short``, gave before and after the change::
+
+   PASS outline                die 240.000 x 204.930 um, specified 240.00 x 205.01
+   FAIL outline                die 240.000 x 204.930 um, specified 240.000 x 205.200
+
+A copy with the die one site wider (240.054 x 224.1 um, ``REV=full``) now fails the rule as well, and the full partition's own floorplan passes it (``die 240.000 x 224.100 um, specified 240.000 x 224.100``). The other rules failed on both copies, since a floorplan database holds no placed cells.

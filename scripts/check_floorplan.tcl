@@ -31,13 +31,16 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set outlines {
     sgm_face,full {240.0 224.1}
-    sgm_face,short {240.0 205.01}
+    sgm_face,short {240.0 205.2}
     sgm_top,full {500.0 712.0}
     sgm_top,short {500.0 655.03}
 }
 lassign [dict get $outlines "$level,$rev"] want_width want_height
-rule outline [expr {abs($die_width - $want_width) < 0.06 && abs($die_height - $want_height) < 0.3}] \
-    [format "die %.3f x %.3f um, specified %.2f x %.2f" $die_width $die_height $want_width $want_height]
+
+# Hold the die to the nanometre
+# One site (0.054 um) or one row (0.27 um) off must fail, and the specified figures are whole nanometres.
+rule outline [expr {abs($die_width - $want_width) < 0.0005 && abs($die_height - $want_height) < 0.0005}] \
+    [format "die %.3f x %.3f um, specified %.3f x %.3f" $die_width $die_height $want_width $want_height]
 
 # Collect macros and cells
 set macros {}
