@@ -27,17 +27,17 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Drivers
-# Set sgm_views to 1 before reading this file to write a timing model, because write_timing_model counts the
-# clock port's driver into every arc.
+# Drivers and loads
+# Set sgm_views to 1 before reading this file to write a timing model. write_timing_model counts the clock port's
+# driver into every arc, and it takes the port loads off while it times. A load on an input port also keeps the
+# timer from the wire between the pin and its first cell, so the view script's timing of the inputs would miss
+# that wire where write_timing_model includes it.
 if {!([info exists ::sgm_views] && $::sgm_views)} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+    set_load 3 [get_ports {in_data_* in_valid_* in_ready_*}]
+    set_load 10 [get_ports {out_data_* out_valid_* flag_*}]
+    set_load 5 [get_ports {clk scan_clk rst_n test_mode scan_en scan_in[*] scan_out[*]}]
 }
-
-# Loads
-set_load 3 [get_ports {in_data_* in_valid_* in_ready_*}]
-set_load 10 [get_ports {out_data_* out_valid_* flag_*}]
-set_load 5 [get_ports {clk scan_clk rst_n test_mode scan_en scan_in[*] scan_out[*]}]
 
 # Port budgets
 source /opt/signoff/sdc.tcl

@@ -96,8 +96,8 @@ if {$corner eq "slow"} {
 }
 
 # Write the timing model
-# The SDC leaves out the input drivers when sgm_views is set, because write_timing_model would count the clock
-# port's driver into every arc. test_mode is left free, so that each scan_out keeps its arc for the next level's
+# The SDC leaves out the input drivers and the port loads when sgm_views is set, because write_timing_model
+# would count the clock port's driver into every arc and times without the loads. test_mode is left free, so that each scan_out keeps its arc for the next level's
 # shift mode, as in the partition views.
 set ::sgm_views 1
 read_sdc constraints/$design.func.sdc
