@@ -33,9 +33,9 @@ Both revisions, each named where a row gives it. Every figure names its run and 
 
 ## Status
 
-Closed: RTL and bench, constraints by mode, the partition flow to GDS with its route ECO on extracted wires, the partition signed off in both revisions (both also under the release bars), the top's flow to GDS with the channel repeaters and the side pin routes, partition views that carry the partition's derates, the full top signed off on every check but the slew class (fifteenth pass, on every other M7 track), flat timing of the full top, the Abacus legalizer and the partition's carry-over, the short top routed without violations and signed off on every check but the slew class (fifteenth pass), flat timing of the full top (the short top's misses by 2.9 ps), the pin comparison of the two routed revisions, the port timing tables of the partition in both revisions and of the full top, and the hand-off views of both levels in both revisions (`make handoff-sgm_face`, `make handoff-sgm_top`; the short top's are not a candidate, since it is not signed off), with the port timing table of the short top too. Open items, each with its figure, are in `signoff/pending`: at the top, slew at the end of long runs (45 pins on the full top and 26 on the short top, fifteenth pass, routed on every other M7 track); the short top's flat timing (hold -2.9 ps at FF); the sampled DRC (a fault of the command); the north margin's channel load and the hold buffer count. `make signoff` from a clean checkout has not been run on the current commit, and release 1.0 is not made, since the top is not signed off in either revision.
+Closed: RTL and bench, constraints by mode, the partition flow to GDS with its route ECO on extracted wires, the partition signed off in both revisions (both also under the release bars), the top's flow to GDS with the channel repeaters and the side pin routes, partition views that carry the partition's derates, the full top signed off on every check but the slew class (fifteenth pass, on every other M7 track), flat timing of the full top, the Abacus legalizer and the partition's carry-over, the short top routed without violations and signed off on every check but the slew class (fifteenth pass), flat timing of the full top (the short top's misses by 2.9 ps), the pin comparison of the two routed revisions, the port timing tables of the partition in both revisions and of the full top, and the partition's hand-off views (`make handoff-sgm_face`), with the port timing tables of both tops too. The view script times every input as `write_timing_model` does and stops on any value more than 0.01 ps apart from the model without derates (commit 3ba80f0); the partition's views written with it are those that the tops were signed off on, within 0.0003 ps. Open items, each with its figure, are in `signoff/pending`: at the top, slew at the end of long runs (45 pins on the full top and 26 on the short top, fifteenth pass, routed on every other M7 track); the short top's flat timing (hold -2.9 ps at FF); the tops' hand-off views (`make handoff-sgm_top`), which were written before that mend and wait for the tops' routed databases to be rebuilt on this machine; the sampled DRC (a fault of the command); the north margin's channel load and the hold buffer count. `make signoff` from a clean checkout has not been run on the current commit, and release 1.0 is not made, since the top is not signed off in either revision.
 
-`make test` passed 10 of 10 steps through `.ci/run` in a fresh clone with an empty HOME at commit 955c3f2 (the partition's views, written at placement with the derates, agreed with `write_timing_model` within 0.00 ps before the derates went in); later commits change the top's global route and route ECO stages, which `make test` does not run, and records and documents.
+`make test` passed 10 of 10 steps through `.ci/run` in a fresh clone with an empty HOME at commit 3ba80f0, which holds the mended view script that `make test` runs through `top-synth` (`top-abstract-face`): the partition's views at placement read within 0.00 ps of `write_timing_model`, and the floorplan check passed the placed partition's outline (240.000 x 224.100 um). Later commits change records and documents only.
 
 ## RTL freeze
 
