@@ -199,4 +199,4 @@ A copy of the full partition's floorplan database with its die set to 240 x 204.
    PASS outline                die 240.000 x 204.930 um, specified 240.00 x 205.01
    FAIL outline                die 240.000 x 204.930 um, specified 240.000 x 205.200
 
-A copy with the die one site wider (240.054 x 224.1 um, ``REV=full``) now fails the rule as well, and the full partition's own floorplan passes it (``die 240.000 x 224.100 um, specified 240.000 x 224.100``). The other rules failed on both copies, since a floorplan database holds no placed cells.
+A copy with the die one site wider (240.054 x 224.1 um, ``REV=full``) now fails the rule as well, and the full partition's own floorplan passes it (``die 240.000 x 224.100 um, specified 240.000 x 224.100``). The other rules failed on both copies, since a floorplan database holds no placed cells. The short partition rebuilt on this machine (``make final REV=short NUM_CORES=4`` at 22c1149, from the rebuilt full placement) passes every rule on its final database, outline ``die 240.000 x 205.200 um, specified 240.000 x 205.200``, utilization 43.7%.

@@ -476,3 +476,23 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0 after the route ECO's 4 passes (138, 3, 2, 0); DRC passes on the sampled windows
      - 26,053 cells; 26 pins over the slew limit at SS (worst 625.1 ps); IR 1.498%
      - top_route.rst
+   * - sgm_face full, rebuilt from synthesis on an empty build folder
+     - 22c1149 (flow of bac6e6b)
+     - GDS, views and hand-off views
+     - +20.99 after the route ECO (flow's extraction)
+     - 0
+     - +3.39 at FF after the route ECO
+     - 0
+     - 0 after the detailed route
+     - 46,030 cells, SLVT 19.1%, 40.1%, the same as bac6e6b
+     - top_route.rst (timing views)
+   * - sgm_face short, rebuilt from the rebuilt full placement
+     - 22c1149 (flow of 00edb62)
+     - GDS, views and hand-off views
+     - +6.05 after the route ECO's swaps (flow's extraction)
+     - 0
+     - +2.36 at FF after the route ECO
+     - 0
+     - 0 after the detailed route
+     - 45,741 cells, SLVT 19.0%, 43.7%, the same as 00edb62
+     - face_carry_over.rst
