@@ -496,3 +496,13 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0 after the detailed route
      - 45,741 cells, SLVT 19.0%, 43.7%, the same as 00edb62
      - face_carry_over.rst
+   * - sgm_top full, rebuilt from synthesis on the rebuilt partition's views
+     - flow of 3ba80f0, run at a4bc04d, signed off at 4de2578
+     - GDS, hand-off views and sign-off (SIGNOFF FAIL: slack, clocks; electrical open)
+     - +127.8 at sign-off
+     - 0
+     - -5.05 at FF at sign-off (1 endpoint); flat timing -5.1 at FF
+     - 0
+     - 0 after the detailed route (6,116, 1,205, 333, 15, 12, 6, 6, then 0); DRC passes on the sampled windows
+     - 24,796 cells, SLVT 19.3%; 49 pins over the slew limit at SS (worst 400.8 ps); clock pin slew 70.9 ps at TT on 6 pins; IR 1.357%
+     - top_route.rst
