@@ -54,27 +54,26 @@ export ECO_LAUNCH_SETUP_GUARD = 50
 # That round's incremental global route had not ended after 95 minutes on the eighth pass (898 cells, 1,780
 # nets, runs/top_route.rst), so it is off.
 export ECO_REPAIR = 0
-# With ECO_HOLD_BUFFERS = 1 the apply session buffers the scan links between clock branches (launched more than
-# 50 um away) whose hold at FF stays under ECO_HOLD_SLACK_MARGIN + 10 ps after the flavours, and the scan links
-# below 0 ps, where their setup slack exceeds ECO_HOLD_SETUP_GUARD, and routes the changed nets. With
-# ECO_HOLD_BUFFER_MARGIN set, every other endpoint below that margin is buffered too. On the twelfth pass, every
-# endpoint under 5 ps and every scan link under 15 ps took 748 buffers, whose 1,335 nets and 17,065 neighbours
-# would have been routed again, and that session was stopped. The far scan links alone took 14 buffers on 8
-# links, but the reroute of their 22 nets and 562 neighbours took half an hour a pass and had 177 violations
-# after its first, so it was stopped too, and the option is off.
+# With ECO_HOLD_BUFFERS = 1 the apply session buffers the links between clock branches whose hold at FF stays
+# under ECO_HOLD_SLACK_MARGIN + 10 ps after the flavours: every top input fed by a partition output, the scan
+# links launched more than 50 um away, and the scan links below 0 ps, where their setup slack exceeds
+# ECO_HOLD_SETUP_GUARD, and routes the changed nets again. With ECO_HOLD_BUFFER_MARGIN set, every other endpoint
+# below that margin is buffered too. On the twelfth pass, every endpoint under 5 ps and every scan link under
+# 15 ps took 748 buffers, whose 1,335 nets and 17,065 neighbours would have been routed again, and that session
+# was stopped.
+# Revision full, rebuilt from a clean checkout: the flavours left a scan link into u_seam_4e_3w at -5.05 ps at FF,
+# and flat timing read the partition links into u_seam_1e_5n down to -3.2 ps, where the views read +5.7 ps.
 # Revision short: the flavours leave hold at up to -10.1 ps at FF on u_face0's input bus behind the top's row-0
 # extra input stage, where the launching registers and their output inverters are RVT already, so every
 # endpoint under 4 ps gets a buffer. A first attempt routed the buffers' neighbours with the clock tree's
 # double-spacing root nets and stayed at 101 spacing violations (runs/top_route.rst, thirteenth pass), so the
 # reroute now keeps every clock net that did not change.
-ifeq ($(REV),short)
 export ECO_HOLD_BUFFERS ?= 1
-export ECO_HOLD_BUFFER_MARGIN ?= 4
-export ECO_HOLD_FAR_LINKS ?= 0
-endif
-export ECO_HOLD_BUFFERS ?= 0
-export ECO_HOLD_BUFFER_MARGIN ?=
 export ECO_HOLD_FAR_LINKS ?= 1
+ifeq ($(REV),short)
+export ECO_HOLD_BUFFER_MARGIN ?= 4
+endif
+export ECO_HOLD_BUFFER_MARGIN ?=
 # With ECO_SETUP_REPAIR = 1 the apply session repairs setup alone (repair_timing -setup) and routes the changed
 # nets.
 export ECO_SETUP_REPAIR ?= 0

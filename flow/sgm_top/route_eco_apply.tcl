@@ -176,8 +176,12 @@ if {$::env(ECO_REPAIR)} {
 # The flavours slow only cells that stand between two registers. A scan link from one register's output straight
 # into the next one's scan input has none, and such links in the east margin ended at -3.2 ps at FF in the tenth
 # pass's sign-off. Each endpoint under the margin whose setup slack exceeds ECO_HOLD_SETUP_GUARD gets a buffer
-# beside its register, up to three rounds. With far_links set, only scan inputs count, and of those at or above
-# 0 ps only the ones launched more than 50 um away, whose two registers hang on different clock branches.
+# beside its register, up to three rounds. With far_links set, only the links between clock branches count:
+# every input fed by a partition output, since the partition's own tree launches it, and the scan inputs,
+# of which those at or above 0 ps only where launched more than 50 um away. Flat timing of the rebuilt full
+# top read hold 6.4 to 9.6 ps worse at FF than the views on every partition link under 20 ps, and the same on
+# the top's own paths. Part of it is the view's clock pin, a lumped load on which the top's clock driver reads
+# 3.6 ps slower than on the partition's real clock wire.
 proc buffer_hold_endpoints {margin guard {far_links 0}} {
     set master BUFx2_ASAP7_75t_R
     set far [ord::microns_to_dbu 50]
@@ -196,9 +200,13 @@ proc buffer_hold_endpoints {margin guard {far_links 0}} {
             if {[catch {sta::sta_to_db_pin $pin} db_pin] || $db_pin eq "NULL"} continue
             set inst [$db_pin getInst]
             if {$far_links} {
-                if {[[$db_pin getMTerm] getName] ne "SI"} continue
-                if {$slack >= 0} {
-                    if {[catch {sta::sta_to_db_pin $start} start_pin] || $start_pin eq "NULL"} continue
+                if {[catch {sta::sta_to_db_pin $start} start_pin]} {
+                    set start_pin NULL
+                }
+                set face_link [expr {$start_pin ne "NULL" && [[[$start_pin getInst] getMaster] isBlock]}]
+                if {!$face_link && [[$db_pin getMTerm] getName] ne "SI"} continue
+                if {!$face_link && $slack >= 0} {
+                    if {$start_pin eq "NULL"} continue
                     lassign [$inst getLocation] x y
                     lassign [[$start_pin getInst] getLocation] start_x start_y
                     if {abs($x - $start_x) + abs($y - $start_y) <= $far} continue
