@@ -83,14 +83,11 @@ export ECO_CLOCK_SLEW_PS = 64
 # Where the flavours leave a register clock pin over that slew, the session that reroutes hangs the pin on the
 # nearest leaf buffer of the same parent.
 export ECO_CLOCK_SINK_MOVES ?= 1
-# Clock buffers given a faster flavour for flat timing, as instance and master pairs. Revision short: flat timing
-# of the buffer ECO's database read hold at -1.0 ps at SS from u_face5's frame_done into the top's done stage,
-# where sign-off on the views read +6.2 ps. The SLVT leaf buffer ahead of that stage clocks it 7.7 ps earlier;
-# the worst hold at SS is then +2.3 ps (g_face[3].u_done), and setup and the FF corner keep their worst slack
-# (runs/top_route.rst).
-ifeq ($(REV),short)
-export ECO_CLOCK_FLAVOURS ?= clkbuf_leaf_37_clock_C12_east BUFx12_ASAP7_75t_SL
-endif
+# Clock buffers given a faster flavour for flat timing, as instance and master pairs, for a database whose
+# clock tree is known. The fifteenth pass of revision short named clkbuf_leaf_37_clock_C12_east here, a leaf
+# ahead of the top's done stage, where flat timing read hold at -1.0 ps at SS from u_face5's frame_done. In the
+# tree built again from a clean checkout that buffer is missing or SLVT already (FLW-0884), and the partition
+# links are buffered instead (runs/top_route.rst).
 export ECO_CLOCK_FLAVOURS ?=
 
 # The trial stage flow/sgm_top/route_eco_spacing.tcl (make top-route-spacing) routes every net again with 160 nm
