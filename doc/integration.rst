@@ -184,7 +184,7 @@ Note the following about the views:
 
 - The Liberty models cover mode ``func`` at SS, TT and FF: setup and hold of every input against ``clk``, clock-to-output of every output, and the input pin capacitances. They leave out mode ``shift``, power and noise. ``test_mode`` is left free, so ``scan_out`` keeps its arc for the scan links at the next level.
 - The timing models are written without input drivers and without source latency on the clocks, so that the clock port's driver is not counted into every arc.
-- Every input's setup and hold values include the 5% OCV derate on the clock tree and data path inside the level. ``write_timing_model`` leaves set_timing_derate out, so the view script times each input again with the derates and writes those values into the model, after checking that the same timing without derates gives the model's own values within 0.01 ps. A value further apart stops the script. The top's ``rst_n`` is bound by a ``set_max_delay`` that ignores the clock's delay, and its view carries that bound as a setup value against the capture clock, as ``write_timing_model`` writes it, with the derates. Without this the partition's hold values at FF were 11 to 17 ps low, and the top read hold at ``u_face0``'s inputs 12.6 ps better than flat timing did. Clock-to-output arcs are left as written, because the next level applies its own derate to them. On the short top one hold path from a partition output (``u_face5/frame_done``) read 7.2 ps worse at SS in flat timing than on the views, a gap whose cause was not traced (runs/top_route.rst).
+- Every input's setup and hold values include the 5% OCV derate on the clock tree and data path inside the level. ``write_timing_model`` leaves set_timing_derate out, so the view script times each input again with the derates and writes those values into the model, after checking that the same timing without derates gives the model's own values within 0.01 ps. A value further apart stops the script. The top's ``rst_n`` is bound by a ``set_max_delay`` that ignores the clock's delay, and its view carries that bound as a setup value against the capture clock, as ``write_timing_model`` writes it, with the derates. Without this the partition's hold values at FF were 11 to 17 ps low, and the top read hold at ``u_face0``'s inputs 12.6 ps better than flat timing did. Clock-to-output arcs are left as written, because the next level applies its own derate to them. On the paths from a partition output into a register of the next level, the views read hold better than flat timing does: by 6.4 to 9.6 ps at FF on the rebuilt full top, and by 7.2 ps at SS on the short top's ``u_face5/frame_done``. Part of the gap is the clock pin, which the view takes as a lumped load, so the clock driver at the next level reads 3.6 ps slower than on the partition's real clock wire. The rest was not traced, so you should hold those paths at least 10 ps above your hold target on the views, as the top's route ECO does (runs/top_route.rst).
 - The SRAMs have only a typical Liberty view, and every timing model rests on it at every corner. Timing figures through an SRAM are therefore estimates.
 - The kit's extraction rules hold a single process corner, so the three SPEF files carry the same parasitics.
 - The port budgets count from the mean clock arrival at the port registers. In the written SDC each port delay therefore refers to the clock pin of the register nearest that mean (``-reference_pin``), so the SDC must be read with the delivered netlist and SPEF.
