@@ -35,7 +35,7 @@ Both revisions, each named where a row gives it. Every figure names its run and 
 
 Closed: RTL and bench, constraints by mode, the partition flow to GDS with its route ECO on extracted wires, the partition signed off in both revisions (both also under the release bars), the top's flow to GDS with the channel repeaters and the side pin routes, partition views that carry the partition's derates, the full top signed off on every check but the slew class (fifteenth pass, on every other M7 track), flat timing of the full top, the Abacus legalizer and the partition's carry-over, the short top routed without violations and signed off on every check but the slew class (fifteenth pass), flat timing of the full top (the short top's misses by 2.9 ps), the pin comparison of the two routed revisions, the port timing tables of the partition in both revisions and of the full top, and the partition's hand-off views (`make handoff-sgm_face`), with the port timing tables of both tops too. The view script times every input as `write_timing_model` does and stops on any value more than 0.01 ps apart from the model without derates (commit 3ba80f0); the partition's views written with it are those that the tops were signed off on, within 0.0003 ps. Open items, each with its figure, are in `signoff/pending`: at the top, slew at the end of long runs (45 pins on the full top and 26 on the short top, fifteenth pass, routed on every other M7 track); the rebuilt full top's hold (-5.05 ps on one scan link) and clock pin slew (70.9 ps at TT on 6 pins); the short top's flat timing (hold -2.9 ps at FF); the tops' hand-off views (`make handoff-sgm_top`), written again with the mended script only on the rebuilt full top, which is not signed off; the sampled DRC (a fault of the command); the north margin's channel load and the hold buffer count. `make signoff` as one command has not been run on the current commit, though its build steps have been run stage by stage from an empty build folder for both partitions and the full top (section above), and release 1.0 is not made, since the top is not signed off in either revision.
 
-`make test` passed 10 of 10 steps through `.ci/run` in a fresh clone with an empty HOME at commit 3ba80f0, which holds the mended view script that `make test` runs through `top-synth` (`top-abstract-face`): the partition's views at placement read within 0.00 ps of `write_timing_model`, and the floorplan check passed the placed partition's outline (240.000 x 224.100 um). Later commits change records and documents only.
+`make test` passed 10 of 10 steps through `.ci/run` in a fresh clone with an empty HOME at commit 0f5b531, with `NUM_CORES=4` in the environment so that it ran beside the rebuild: the partition's views at placement read within 0.00 ps of `write_timing_model` in `top-synth` (`top-abstract-face`, the mended view script), and the floorplan check passed the placed partition's outline (die 240.000 x 224.100 um, specified 240.000 x 224.100). Later commits change records and documents only.
 
 ## RTL freeze
 
