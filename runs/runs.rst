@@ -506,3 +506,43 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0 after the detailed route (6,116, 1,205, 333, 15, 12, 6, 6, then 0); DRC passes on the sampled windows
      - 24,796 cells, SLVT 19.3%; 49 pins over the slew limit at SS (worst 400.8 ps); clock pin slew 70.9 ps at TT on 6 pins; IR 1.357%
      - top_route.rst
+   * - sgm_top full, route ECO on links between clock branches, on the detailed route of 36e9440
+     - ad20afa
+     - GDS, flat timing, hand-off views; sign-off stopped before its DRC, database lost with the machine
+     - +127.87 on the route ECO's extraction
+     - 0
+     - +0.97 at FF on the route ECO's extraction; flat timing +1.1 at SS
+     - 0
+     - 0 after the route ECO's 4 passes (164, 6, 3, 0)
+     - 97 hold buffers; 49 pins over the slew limit at SS (worst 400.8 ps)
+     - top_route.rst
+   * - sgm_top short, rebuilt from synthesis, route ECO of 0cf94da
+     - 0cf94da
+     - GDS and flat timing; sign-off and database lost with the machine
+     - +34.08 on the route ECO's extraction
+     - 0
+     - +4.40 at FF on the route ECO's own timing; flat timing 0.0 at SS, +2.0 at FF
+     - 0
+     - 0 after the route ECO's 3 passes (48, 18, 0)
+     - 35 hold buffers
+     - top_route.rst
+   * - sgm_face full and short, rebuilt again on a new machine
+     - flow of ad20afa, run at 0f5b531
+     - GDS, views, hand-off views and sign-off (SIGNOFF PASS in both, without ``--record``)
+     - +6.1 at sign-off (full)
+     - 0
+     - +3.4 at FF at sign-off (full)
+     - 0
+     - 0 after the route ECO
+     - the figures of bac6e6b and 00edb62
+     - top_route.rst
+   * - sgm_top full, rebuilt again on a new machine, route ECO at 14 threads
+     - flow of ad20afa, run at 0f5b531, signed off at 8c9404c
+     - GDS, hand-off views and sign-off (SIGNOFF OPEN, electrical)
+     - +127.9 at sign-off
+     - 0
+     - +3.2 at FF at sign-off; flat timing +1.1 at SS
+     - 0
+     - 0 after the route ECO's 4 passes (164, 6, 3, 0); DRC passes on the sampled windows
+     - 24,893 cells, SLVT 19.3%; 49 pins over the slew limit at SS (worst 400.8 ps); IR 1.357%
+     - top_route.rst

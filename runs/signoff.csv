@@ -32,18 +32,19 @@ sgm_face-short,wire_length_um,407201
 sgm_top-full,bench_cube_cycles,262161
 sgm_top-full,bench_cube_us,291.261
 sgm_top-full,bench_latency_cycles,33
-sgm_top-full,cell_area_um2,4244.34
+sgm_top-full,cell_area_um2,4251.41
 sgm_top-full,core_area_um2,355715
 sgm_top-full,die_area_um2,356000
 sgm_top-full,excepted_endpoints,112
 sgm_top-full,exceptions,12
-sgm_top-full,hold_slack_ns,-0.00505
+sgm_top-full,hold_slack_ns,0.003173
 sgm_top-full,max_delays_ns,1.111
 sgm_top-full,period_ns,1.111
-sgm_top-full,setup_slack_ns,0.127843
+sgm_top-full,power_mw,462.682
+sgm_top-full,setup_slack_ns,0.12787
 sgm_top-full,synth_cells,9406
 sgm_top-full,timed_endpoints,23350
-sgm_top-full,wire_length_um,759734
+sgm_top-full,wire_length_um,759668
 sgm_top-short,bench_cube_cycles,262161
 sgm_top-short,bench_cube_us,291.261
 sgm_top-short,bench_latency_cycles,33
