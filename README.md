@@ -33,7 +33,7 @@ Both revisions, each named where a row gives it. Every figure names its run and 
 
 ## Status
 
-Closed: RTL and bench, constraints by mode, the partition flow to GDS with its route ECO on extracted wires, the partition signed off in both revisions (both also under the release bars) and rebuilt to the same figures from a clean checkout, the top's flow to GDS with the channel repeaters, the side pin routes and the route ECO that buffers links between clock branches, partition views that carry the partition's derates, the full top rebuilt from a clean checkout and signed off on every check but the slew class (commit 8c9404c), flat timing of the full top, the Abacus legalizer and the partition's carry-over, the pin comparison of the two routed revisions (fifteenth pass), the port timing tables of the partition in both revisions and of both tops (fifteenth pass), and the hand-off views of both partitions (`make handoff-sgm_face`) and of the full top (`make handoff-sgm_top REV=full`), written from the rebuilt databases. The view script times every input as `write_timing_model` does and stops on any value more than 0.01 ps apart from the model without derates (commit 3ba80f0). Open items, each with its figure, are in `signoff/pending`: at the top, slew at the end of long runs (49 pins on the rebuilt full top, 26 on the short top of the fifteenth pass); the short top of the committed flow, which has no routed database, sign-off or hand-off views on the current machine (its flat timing with it); the sampled DRC (a fault of the command); the north margin's channel load and the hold buffer count. `make signoff` as one command has not been run on the current commit, though its build steps have been run stage by stage from an empty build folder for both partitions and the full top (runs/top_route.rst, section Both levels rebuilt again on a new machine), and release 1.0 is not made, since the top is not signed off in either revision.
+Closed: RTL and bench, constraints by mode, the partition flow to GDS with its route ECO on extracted wires, the partition signed off in both revisions (both also under the release bars) and rebuilt to the same figures from a clean checkout, the top's flow to GDS with the channel repeaters, the side pin routes and the route ECO that buffers links between clock branches, partition views that carry the partition's derates, the full top rebuilt from a clean checkout and signed off on every check but the slew class (commit 8c9404c), flat timing of the full top, the Abacus legalizer and the partition's carry-over, the pin comparison of the two routed revisions (fifteenth pass), the port timing tables of the partition in both revisions, of the rebuilt full top and of the short top (fifteenth pass), and the hand-off views of both partitions (`make handoff-sgm_face`) and of the full top (`make handoff-sgm_top REV=full`), written from the rebuilt databases. The view script times every input as `write_timing_model` does and stops on any value more than 0.01 ps apart from the model without derates (commit 3ba80f0). Open items, each with its figure, are in `signoff/pending`: at the top, slew at the end of long runs (49 pins on the rebuilt full top, 26 on the short top of the fifteenth pass); the short top of the committed flow, which has no routed database, sign-off or hand-off views on the current machine (its flat timing with it); the sampled DRC (a fault of the command); the north margin's channel load and the hold buffer count. `make signoff` as one command has not been run on the current commit, though its build steps have been run stage by stage from an empty build folder for both partitions and the full top (runs/top_route.rst, section Both levels rebuilt again on a new machine), and release 1.0 is not made, since the top is not signed off in either revision.
 
 `make test` passed 10 of 10 steps through `.ci/run` in a fresh clone with an empty HOME at commit 0f5b531, with `NUM_CORES=4` in the environment so that it ran beside the rebuild: the partition's views at placement read within 0.00 ps of `write_timing_model` in `top-synth` (`top-abstract-face`, the mended view script), and the floorplan check passed the placed partition's outline (die 240.000 x 224.100 um, specified 240.000 x 224.100). Later commits change records and documents only.
 
