@@ -74,7 +74,7 @@ These checks run in every run.
    * - between frames
      - Faces 1 to 5 are never ready and take nothing. ``in_ready_0`` is low in the cycle after each packet.
    * - end of a frame
-     - No face is ready, ``flag_busy`` stays high and ``flag_done`` low until the last depth beat is out. ``in_ready_0`` may rise only once ``flag_busy`` is low and ``flag_done`` is high.
+     - No face is ready, ``flag_busy`` stays high and ``flag_done`` low until the last depth beat is out and for six cycles after it. In the seventh cycle after the last depth beat, the cycle that the interface gives, ``flag_busy`` is low, ``flag_done`` is high and ``in_ready_0`` is high. A response in any other cycle fails.
    * - reset
      - Every ``in_ready_N`` is low while ``rst_n`` is low, from the second reset on. ``in_ready_0`` is high no later than the eighth cycle after ``rst_n`` rises. From then until the next depth beat of a frame, faces 1 to 5 are not ready, no ``out_valid_N`` is high and the flags are low. A reset between frames must meet a reset line in the expected file.
    * - halt state
@@ -96,8 +96,8 @@ For the following responses the bench allows the delays below, counted in rising
      - 4 cycles
    * - halt state and ``flag_error`` after the transfer of the packet
      - 4 cycles
-   * - ``in_ready_0`` high after the last depth beat
-     - 256 cycles
+
+The interface gives an exact cycle for each of these responses, and for ``in_ready_0`` after a reset (the fourth rising edge, where the reset check allows eight). The bench checks only that the response has come within its allowance, so a design that responds in another cycle inside the allowance passes. This is a known weakness of the bench, not a check of the exact cycle.
 
 Running a run by hand
 ---------------------

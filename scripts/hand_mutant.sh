@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-name=${1:?usage: scripts/hand_mutant.sh design|m17|m94|m94_reset|m101|m107|m3|m111|m112}
+name=${1:?usage: scripts/hand_mutant.sh design|m17|m94|m94_reset|m101|m107|m3|m111|m112|drain3}
 root=$(pwd)
 work=${HAND_MUTANT_WORK:-build/hand_mutants}/$name
 runs=("test=workload" "test=small" "test=stalls +seed=3" "test=packets_idle" "test=packets_hold" "test=errors"
@@ -63,6 +63,8 @@ case $name in
         edit rtl/face/face_control.sv \
             $'    if (reset) begin\n      frame_start_q <= 1\'b0;' \
             $'    if (reset) begin\n      frame_start_q <= 1\'b1;' ;;
+    drain3)
+        edit rtl/top/sgm_top.sv "localparam int DRAIN_CYCLES  = 4;" "localparam int DRAIN_CYCLES  = 3;" ;;
     *)
         echo "hand_mutant: unknown mutant $name"
         exit 2 ;;

@@ -13,13 +13,18 @@ module sgm_top_tb;
   localparam int MAX_LATENCY = 40;
   localparam int FULL_SIZE = 256;
 
-  // Allowances where the interface gives no exact cycle
+  // Allowances
+  // The interface gives an exact cycle for each of these responses, but the bench only requires it within the
+  // allowance, so a response in another cycle inside the allowance passes.
   localparam int READY_AFTER_RESET = 8;
   localparam int QUIET_IN_RESET = 8;
   localparam int BUSY_AFTER_START = 4;
   localparam int HALT_AFTER_ERROR = 4;
-  localparam int DRAIN_LIMIT = 256;
   localparam int HALT_WATCH = 2000;
+
+  // Exact cycle of the interface (the Onshore-SGM interface, section Frame protocol)
+  // flag_busy falls, flag_done rises and in_ready_0 rises in the seventh cycle after the last depth beat.
+  localparam int READY_AFTER_LAST_OUT = 7;
 
   // Case file kinds
   localparam logic [7:0] KIND_END = 8'h00;
@@ -416,6 +421,7 @@ module sgm_top_tb;
 
   function automatic void observe_drain();
     int frame = frame_count - 1;
+    int since;
 
     if (in_ready[FACES-1:1] != '0)
       fail($sformatf("in_ready %b high on faces 1 to 5 after the last beat", in_ready));
@@ -426,18 +432,23 @@ module sgm_top_tb;
       return;
     end
 
-    if (cycle > frame_last_out[frame] + DRAIN_LIMIT)
-      fail($sformatf("frame %0d not drained %0d cycles after its last depth beat", frame, DRAIN_LIMIT));
-    if (flag_error !== 2'b00 || flag_busy === flag_done)
-      check_flags(1'b0, 1'b1, 2'b00, $sformatf("frame %0d drain", frame));
-    if (in_ready[0]) begin
-      check_flags(1'b0, 1'b1, 2'b00, "face 0 ready after a frame");
-      done_expected = 1'b1;
-      ready_again_cycle = cycle + 1;
-      state = STATE_PACKETS;
-      note($sformatf("cycle %0d: frame %0d drained, face 0 ready %0d cycles after the last depth beat",
-                     cycle + 1, frame, cycle + 1 - frame_last_out[frame]));
+    since = cycle + 1 - frame_last_out[frame];
+    if (since < READY_AFTER_LAST_OUT) begin
+      if (in_ready[0])
+        fail($sformatf("in_ready_0 high %0d cycles after the last depth beat of frame %0d, expected after %0d",
+                       since, frame, READY_AFTER_LAST_OUT));
+      check_flags(1'b1, 1'b0, 2'b00, $sformatf("frame %0d, %0d cycles after its last depth beat", frame, since));
+      return;
     end
+
+    if (!in_ready[0])
+      fail($sformatf("in_ready_0 still low %0d cycles after the last depth beat of frame %0d", since, frame));
+    check_flags(1'b0, 1'b1, 2'b00, "face 0 ready after a frame");
+    done_expected = 1'b1;
+    ready_again_cycle = cycle + 1;
+    state = STATE_PACKETS;
+    note($sformatf("cycle %0d: frame %0d drained, face 0 ready %0d cycles after the last depth beat",
+                   cycle + 1, frame, since));
   endfunction
 
   function automatic void observe_halt(input logic [FACES-1:0] taken);
