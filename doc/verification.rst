@@ -173,6 +173,19 @@ Numbers are those of the sign-off draw at each level. The hand-applied runs and 
 
 The earlier draws left two survivors that the current draw does not hold. ``write_pending`` of the up path reset to 1 is caught by the write assertion of ``aggregate_row`` (``m94_reset``, 11 of 12 runs), and the up path's SRAM read condition stuck at 1 is now set aside by the sign-off check as a change of unused reads.
 
+One-line faults outside the sign-off draw get a test of their own in the same way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - fault
+     - test
+     - result
+   * - ``DRAIN_CYCLES`` of ``sgm_top`` set to 3 instead of 4 (``rtl/top/sgm_top.sv``)
+     - The testbench's end-of-frame check, a port check. The fault makes ``flag_busy`` fall, ``flag_done`` rise and ``in_ready_0`` rise in the sixth cycle after the last depth beat, and the bench requires the seventh, the cycle that the interface gives.
+     - By hand (``drain3``), 11 of 12 runs catch it, all but ``size_error``, which runs no frame, and the unchanged RTL (``design``) passes all 12 (commit 61d8cb3). With this check the sign-off function runs of both levels (``--only lock,design,bench,mutants,coverage``) pass on the same commit, with the survivors of the table above.
+
 Four-state reset simulation
 ---------------------------
 
